@@ -63,6 +63,8 @@ module sts_tb;
   int read_latency_min_ns = 300;
   int read_latency_max_ns = 1000;
   int ar_ready_pct = 100;
+  bit ar_ready_on_valid = 0;
+  int ar_stall_max = 0;
   int r_gap_pct = 0;
   int aw_ready_pct = 100;
   int w_ready_pct = 100;
@@ -328,6 +330,7 @@ module sts_tb;
     longint due;
     int error_beat;
     logic [1:0] error_resp;
+    bit tile_end;
   } read_burst_t;
 
   read_burst_t read_bursts[$];
@@ -338,6 +341,8 @@ module sts_tb;
   int read_part = 0;
   bit ar_waiting = 0;
   logic [47:0] ar_held = '0;
+  int ar_stall = 0;
+  int tiles_read = 0;
 
   function automatic void row_bursts(tile_c tile, int row, int part,
                                      output longint unsigned address, output int length,
@@ -382,6 +387,7 @@ module sts_tb;
     burst.due = half_cycle + longint'(latency);
     burst.error_beat = -1;
     burst.error_resp = 2'b00;
+    burst.tile_end = 0;
     if (read_tile != null) begin
       row_bursts(read_tile, read_row, read_part, expected_address, expected_length, parts);
       if (address != expected_address || length != expected_length) begin
@@ -399,6 +405,7 @@ module sts_tb;
         read_row++;
         if (read_row == TILE_ROWS) begin
           read_tile = null;
+          burst.tile_end = 1;
         end
       end
     end
@@ -429,11 +436,26 @@ module sts_tb;
       if (rd_axi_arvalid && rd_axi_arready) begin
         accept_read(64'(rd_axi_araddr), int'(rd_axi_arlen));
       end
-      rd_axi_arready <= chance(ar_ready_pct);
+
+      // a slave that waits for arvalid, then stalls a random number of cycles
+      if (!ar_ready_on_valid) begin
+        rd_axi_arready <= chance(ar_ready_pct);
+      end else if (rd_axi_arvalid && !rd_axi_arready) begin
+        if (ar_stall > 0) begin
+          ar_stall--;
+        end
+        rd_axi_arready <= ar_stall == 0;
+      end else begin
+        rd_axi_arready <= 0;
+        ar_stall = $urandom_range(ar_stall_max, 0);
+      end
 
       if (rd_axi_rvalid && rd_axi_rready) begin
         read_beat++;
         if (read_beat > read_bursts[0].length) begin
+          if (read_bursts[0].tile_end) begin
+            tiles_read++;
+          end
           void'(read_bursts.pop_front());
           read_beat = 0;
         end

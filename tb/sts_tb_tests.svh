@@ -66,7 +66,8 @@
   task automatic test_backpressure();
     read_latency_min_ns = 200;
     read_latency_max_ns = 800;
-    ar_ready_pct = 60;
+    ar_ready_on_valid = 1;
+    ar_stall_max = 6;
     r_gap_pct = 25;
     aw_ready_pct = 50;
     w_ready_pct = 70;
@@ -130,9 +131,11 @@
     configure_head(2, 768, 9);
     configure_head(3, 512, 250);
 
-    // address carries: rows that cross 4 GB (head 1) and 32 MB (head 3) boundaries
+    // address carries: rows that cross 4 GB (head 1) and 32 MB (head 3) boundaries,
+    // and tile 1 of head 2, whose 16-beat bursts start on an 8 GB boundary
     set_input_base(1, 0, 64'h10_FFFF_3580);
     set_output_base(1, 0, 64'h80_FFFE_9800);
+    set_output_base(2, 0, 64'h89_FFFF_FE00);
     set_input_base(3, 0, 64'h10_01FE_AE80);
     set_output_base(3, 0, 64'h80_01FD_A800);
 
@@ -442,11 +445,13 @@
 
   // rst_n alone in mid-traffic
   task automatic test_reset_core();
+    int serial;
     moderate_traffic();
     ar_ready_pct = 100;
     aw_ready_pct = 100;
     w_ready_pct = 100;
     ready_through_reset = 1;
+    read_error_tiles = '{0, 2};
     power_up();
     for (int head = 0; head < HEADS; head++) begin
       configure_head(head, 512, 224);
@@ -457,9 +462,16 @@
     end
     commit_plans();
 
-    // cut a 16-beat write burst after its seventh beat
-    wait (w_beat == 7);
+    // cut a 16-beat write burst after its seventh beat, with three tiles read in full and one of
+    // them not yet done; read errors before and after the reset expose a done entry that survives it
+    wait (tiles_read >= 3 && w_beat == 7);
+    if (tiles_read != 3 || tiles_done >= tiles_read) begin
+      fail($sformatf("reset after %0d tiles read and %0d done, expected 3 read and fewer done",
+                     tiles_read, tiles_done));
+    end
     core_reset(32);
+    serial = tiles.size();
+    read_error_tiles = '{serial + 1, serial + 4};
     line_queue.push_back(line_descriptor(0, 0, 0));
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_CTRL, 0);
