@@ -64,9 +64,10 @@ $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/detail_place.log
 
 # clock tree, routing, ECO and finishing, one database each
-.PHONY: cts route eco final gds views signoff layout-picture-final
+.PHONY: cts global_route route eco final gds views signoff layout-picture-final
 
 cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
@@ -79,7 +80,13 @@ $(BUILD)/cts.hash: flow/cts.tcl flow/settings.tcl constraints/func.sdc constrain
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
 
-$(BUILD)/route.hash: flow/route.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(BUILD)/cts.odb FORCE
+$(BUILD)/global_route.hash: flow/global_route.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(BUILD)/cts.odb FORCE
+	$(call hash)
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.hash
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/global_route.log
+
+$(BUILD)/route.hash: flow/route.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(BUILD)/global_route.odb FORCE
 	$(call hash)
 
 $(BUILD)/route.odb: $(BUILD)/route.hash

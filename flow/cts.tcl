@@ -48,9 +48,11 @@ foreach iterm [concat $gate_pins $sram_pins] {
   $iterm disconnect
 }
 
-# the clock nets get their rule of double width and spacing at routing, after all repairs
+# The tree is built without regard to the SRAMs and its buffers are legalized afterwards. Kept off them by
+# the builder, the branch to the flops west of the SRAM row ran up a channel and back, about 30 ps later
+# than the rest. The clock nets get their rule of double spacing at routing, after all repairs.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load -no_obstruction_aware
 set_propagated_clock [all_clocks]
 
 # gates back on the root net, ahead of the root buffer
@@ -68,8 +70,9 @@ foreach gate [lrange $gates 0 1] {
 }
 repair_clock_nets
 
-# Each SRAM pair shares a channel with both clock pins at its top. A buffer there is driven from the
-# net above the nearest core_clk leaf buffer, so the SRAMs sit at the same depth as the flops.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the net above the nearest core_clk
+# leaf buffer, so the SRAMs sit at the same depth as the flops. One buffer for both SRAMs of a channel
+# drove 50 fF and clocked the pair about 20 ps after the flops of the same branch.
 proc leaf_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -93,13 +96,11 @@ proc leaf_buffers {net} {
   return $found
 }
 set leaves [leaf_buffers $core_net]
-set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
-set sorted [lsort -integer -index 0 [lmap iterm $sram_pins {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set width [$sram_buffer_master getWidth]
 set index 0
-foreach {west east} $sorted {
-  set pins [list [lindex $west 1] [lindex $east 1]]
-  set x [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
-  set y [lindex [[lindex $pins 0] getAvgXY] 2]
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
   set nearest ""
   set best 0
   foreach leaf $leaves {
@@ -116,12 +117,15 @@ foreach {west east} $sorted {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
+  $iterm connect $net
+  set macro [[$iterm getInst] getBBox]
+  if {$x > ([$macro xMin] + [$macro xMax]) / 2} {
+    $buffer setLocation $x [expr {$y - 2 * $dbu}]
+  } else {
+    $buffer setLocation [expr {$x - $width}] [expr {$y - 2 * $dbu}]
   }
-  $buffer setLocation [expr {$x - [$sram_buffer_master getWidth] / 2}] [expr {$y - 2 * $dbu}]
   $buffer setPlacementStatus PLACED
-  puts "sram clock buffer $index: [llength $pins] SRAMs on [$parent getName], [expr {double($best) / $dbu}] um from [$nearest getName]"
+  puts "sram clock buffer $index: [[$iterm getInst] getName] on [$parent getName], [expr {double($best) / $dbu}] um from [$nearest getName]"
   incr index
 }
 detailed_placement

@@ -15,6 +15,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets scan_mode] -buffer_name input_scan_mode -net_name scan_mode_buffered
 
+# Synthesis leaves one tie cell for each constant, one of which drove 147 pins across the core (place_05):
+# each pin gets a tie of its own beside it
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
+
 # slew, capacitance and fanout first, then setup on the estimated wires
 estimate_parasitics -placement
 repair_design
