@@ -559,8 +559,11 @@ nearly every flop to the north and east of it, across up to 400 um. The divider
 gates sit at the root, and each divided tree is built to the insertion delay of
 the core tree less the gate's own delay, so the 256-bit crossings in the fetch
 and stitch units see matched clocks. The SRAM clock pins are taken off before
-the tree is built and hung on it afterwards, balanced with the flops. Clock
-wires use M5 and M6 with a non-default rule of double width and spacing.
+the tree is built and hung on it afterwards, each on a buffer of its own driven
+from the level above a nearby leaf buffer, so that the SRAMs sit at the depth of
+the flops. Clock wires route on M4 to M7 with a non-default rule of double
+spacing. The kit's routing layers allow only the widths of their width tables,
+so a clock wire keeps the layer's own width.
 
 =================================================== ==========
 target                                              value
@@ -637,9 +640,12 @@ power grid        rails, straps, mesh and the macro grids
 scan              flop swap, chains stitched by location after global placement
 placement         global placement, repair, detailed placement
 clock tree        trees built and balanced, SRAM clock pins hung on after the build
-routing           global and detailed routing with antenna repair
+global routing    global routing, repair on the global routes, global routing again
+routing           detailed routing and the antenna check (the kit has no antenna rule)
+ECO               sizing, repair and hold at SS, then hold at FF, one corner a session,
+                  and detailed routing again
 finishing         fill, extraction, GDS, LEF, Liberty and the hand-off constraints
-ECO               changes on the frozen database by script, with any RTL change as a patch
+later ECO         changes on the frozen database by script, with any RTL change as a patch
 ================= ===========================================================================
 
 SLVT cells are left to timing repair, and they may make up at most 28% of the
