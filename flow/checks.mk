@@ -14,7 +14,7 @@ endef
 .PHONY: own-checks scan-shift reset-x clock-report slvt-share
 .PHONY: own-check-cases scan-shift-cases reset-x-case clock-report-case slvt-share-case
 
-own-checks: scan-shift reset-x clock-report slvt-share
+own-checks: scan-shift reset-x clock-report slvt-share check-floorplan
 
 # scan shift through every chain of the placed or final database
 scan-shift: $(BUILD)/$(SCAN_STAGE).odb

@@ -5,7 +5,7 @@ Each row is one run of the flow on the integrated RTL, at ``QUEUE_DEPTH`` 8 up t
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Before the clock tree it is
 estimated from the placed wires with ideal clocks, so hold is not judged until the tree is built. WNS is
 the worst slack over all clocks in the functional mode, with its clock, and TNS sums the functional mode's
-failing endpoints. The shift mode met in every run. Cell area counts the
+failing endpoints. The shift mode met in every run. From route_04 on, timing on the global routes leaves out the scan-enable pins, and the ECO and sign-off rows are read on extracted wires, setup at SS and hold at the corner named. Cell area counts the
 standard cells and taps, and utilization adds the SRAMs over the core.
 
 ========== =============== ================ ========= ========== ========= ========== ================
@@ -24,6 +24,12 @@ cts_03     clock tree      -11.1            -18.2     +3.1       not run   not r
 cts_04     clock tree      not read         not read  not read   not run   not routed not read
 cts_05     clock tree      not read         not read  not read   not run   not routed not read
 route_03   detailed route  0.0 (global)     not read  -2.5       0         4,117      not read
+cts_06     clock tree      -11.3 (scan en)  -119.4    +6.2       not run   not routed not read
+route_04   detailed route  0.0 (global)     not read  -13.3      0         0          not read
+eco_01     ECO, stopped    -1.9 (scan en)   -17.8     -7.3 (SS)  not run   not read   not read
+eco_02     sign-off        met              0         -12.4 (FF) 0         0 (router) not read
+route_05   detailed route  0.0 (global)     not read  +5.2       0         0          not read
+eco_03     sign-off        +45.2 core_clk   0         +0.4 (FF)  0         327 (deck) 8,884.7
 ========== =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from
@@ -41,3 +47,7 @@ Records
 - cts_03.rst: the trees on the place_05 database, and the core_clk insertion miss (cts_03).
 - cts_04.rst: the divider gates in SLVT, and wider tree buffers (cts_04 and cts_05).
 - route_03.rst: the first detailed routing, stopped with Rect Only violations on the clock layers (route_03).
+- cts_06.rst: the core_clk tree without obstruction avoidance, and a buffer for each SRAM (cts_06).
+- route_04.rst: the clock rule at double spacing, and detailed routing to zero violations (route_04).
+- eco_01.rst: incremental routing of the ECO stage stopped on the routed database (eco_01).
+- signoff_01.rst: the first whole sign-off runs, with the report's misses and worst path (eco_02 and eco_03).

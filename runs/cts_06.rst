@@ -54,3 +54,8 @@ was -11.3 ps against -4.4 ps for cts_04; the endpoints behind it were not
 read. Nothing here was routed or extracted, so every figure is an estimate on
 the SRAM's single typical view. What now sets the insertion is one branch
 buffer that the legalizer moved to the east edge (clkbuf_6_61_0).
+
+The stage then ran in the flow (route_05, eco_03). On the routed and
+extracted database of eco_03 the clock report reads core_clk insertion
+309.0 ps at SS (half_clk 295.2, qtr_clk 318.2), core_clk skew 48.2 ps, worst
+crossing skew 37.6 ps and worst port-register offset 18.3 ps.

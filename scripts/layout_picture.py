@@ -1,4 +1,4 @@
-"""Draws a placed database as a small PNG: openroad -python scripts/layout_picture.py DATABASE PICTURE"""
+"""Draws a placed or routed database as a small PNG: openroad -python scripts/layout_picture.py DATABASE PICTURE"""
 import struct
 import sys
 import zlib
@@ -12,6 +12,7 @@ COLORS = {
     "cell": (70, 110, 190),
     "flop": (200, 70, 60),
     "tap": (190, 190, 190),
+    "fill": (200, 212, 235),
     "sram": (235, 175, 70),
     "pin": (20, 130, 20),
 }
@@ -35,14 +36,24 @@ def fill(rect, color, grow=0):
         row[3 * x0:3 * (x1 + 1)] = bytes(color) * (x1 - x0 + 1)
 
 
-# core, then cells (flops apart), SRAMs and pins on top
+# core and fill, then cells (flops apart), SRAMs and pins on top
 fill(block.getCoreArea(), COLORS["core"])
+for inst in block.getInsts():
+    if inst.getMaster().getName().startswith(("FILLER", "DECAP")):
+        fill(inst.getBBox(), COLORS["fill"])
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         continue
     name = master.getName()
-    kind = "tap" if name.startswith("TAPCELL") else "flop" if name.startswith(("SDF", "DFF")) else "cell"
+    if name.startswith("TAPCELL"):
+        kind = "tap"
+    elif name.startswith(("FILLER", "DECAP")):
+        continue
+    elif name.startswith(("SDF", "DFF")):
+        kind = "flop"
+    else:
+        kind = "cell"
     fill(inst.getBBox(), COLORS[kind])
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
