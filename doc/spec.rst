@@ -620,7 +620,9 @@ chains clock        flops
 With N flops in the synchronous domains, chains 0 to 6 are each ceil(N / 7)
 flops long, and chain 7 holds the ring node's flops. A full load takes the
 longest chain's length times 10 ns. Both figures are taken from the report of
-the scan stage, since they depend on the synthesized flop count. Chains are
+the scan stage, since they depend on the synthesized flop count. In run
+eco_03, N is 11,053, so chains 0 to 6 hold 1,579 flops each and chain 7 holds
+128, and a full load takes 15.8 us. Chains are
 stitched by location, and ``scan_out[i]`` is driven by chain ``i`` through a
 gate with ``scan_en``.
 
