@@ -30,6 +30,7 @@ eco_01     ECO, stopped    -1.9 (scan en)   -17.8     -7.3 (SS)  not run   not r
 eco_02     sign-off        met              0         -12.4 (FF) 0         0 (router) not read
 route_05   detailed route  0.0 (global)     not read  +5.2       0         0          not read
 eco_03     sign-off        +45.2 core_clk   0         +0.4 (FF)  0         327 (deck) 8,884.7
+pdn_01     grid alone      not timed        not timed not judged not run   0 (deck)   not placed
 ========== =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from
@@ -51,3 +52,4 @@ Records
 - route_04.rst: the clock rule at double spacing, and detailed routing to zero violations (route_04).
 - eco_01.rst: incremental routing of the ECO stage stopped on the routed database (eco_01).
 - signoff_01.rst: the first whole sign-off runs, with the report's misses and worst path (eco_02 and eco_03).
+- pdn_01.rst: a power grid with M7 straps, checked alone against the DRC deck (pdn_01).
