@@ -31,6 +31,7 @@ eco_02     sign-off        met              0         -12.4 (FF) 0         0 (ro
 route_05   detailed route  0.0 (global)     not read  +5.2       0         0          not read
 eco_03     sign-off        +45.2 core_clk   0         +0.4 (FF)  0         327 (deck) 8,884.7
 pdn_01     grid alone      not timed        not timed not judged not run   0 (deck)   not placed
+pdn_02     ECO, stopped    0.0 (global)     not read  +4.6       0         0 (router) not read
 ========== =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from
@@ -53,3 +54,4 @@ Records
 - eco_01.rst: incremental routing of the ECO stage stopped on the routed database (eco_01).
 - signoff_01.rst: the first whole sign-off runs, with the report's misses and worst path (eco_02 and eco_03).
 - pdn_01.rst: a power grid with M7 straps, checked alone against the DRC deck (pdn_01).
+- pdn_02.rst: the M7-strap grid through placement, routing and part of the ECO stage (pdn_02).
