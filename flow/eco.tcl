@@ -27,7 +27,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
-report_check_types -max_slew -max_capacitance -violators
 
 # Slew and capacitance are judged on the extracted wires, which repair_design does not use for a net it
 # has not changed (EST-0027), so the drivers of the failing nets are sized up here first. repair_design
@@ -81,7 +80,6 @@ foreach name [electrical_drivers] {
   }
 }
 
-# unchanged cells locked, so that legalization moves only new and resized ones
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 read_spef $build/${start}_$corner.spef
@@ -90,6 +88,7 @@ if {$corner eq "slow"} {
 }
 repair_timing -hold -hold_margin $hold_margin
 
+# unchanged cells locked, so that legalization moves only new and resized ones
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
