@@ -136,13 +136,14 @@ estimate_parasitics -placement
 # Each forwarded clock leaves through its own gate and port buffer with far less delay than the tree of
 # its port registers, and is brought up to their mean in the same way.
 proc clock_arrival {target} {
-  sta::find_timing_cmd 0
-  if {[llength [sta::find_clocks_matching $target 0 0]]} {
-    set arrivals [lindex [::clock_arrival::measure $target] 2]
-  } else {
-    set arrivals [dict get [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $target] vertices] 0] rise 1] core_clk]
+  if {[llength [get_clocks -quiet $target]]} {
+    return [dict create slow [mean_clock_arrival $target slow] fast [mean_clock_arrival $target fast]]
   }
-  return [dict map {corner arrival} $arrivals {expr {$arrival * 1e12}}]
+  # A pin's latest arrival is the slow corner's late one and its earliest the fast corner's early one, so
+  # the OCV derates come off to give the midway arrival that mean_clock_arrival reports for registers.
+  set pin [get_pins $target]
+  return [dict create slow [expr {[get_property $pin arrival_max_rise] / 1.05}] \
+    fast [expr {[get_property $pin arrival_min_rise] / 0.95}]]
 }
 
 proc delay_clock {net_name target reference corners offset} {
@@ -196,10 +197,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# setup first, then hold at both corners with a margin for the routed wires
-repair_design
-repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_after_tree
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -20,9 +20,10 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets scan_mode] -buffer_n
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
 
-# slew, capacitance and fanout first, then setup on the estimated wires
+# Slew, capacitance and fanout first, then setup on the estimated wires. The 20% margins stand for the
+# detours of routing, which the placement estimate does not see.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 
 set_placement_padding -global -left 1 -right 1
@@ -33,4 +34,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+report_net_extremes
 write_db $build/place.odb

@@ -11,7 +11,39 @@ check_macros
 source $platform/setRC.tcl
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+# Target density from the logic band's utilization, with ten points for the repair buffers, the tree and
+# hold repair. At 0.60 against a band filled to about 30%, the cells packed into the west half of the band
+# and left its south-east quarter empty (run eco_03).
+set block [ord::get_db_block]
+set cells 0.0
+set macros 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macros [expr {$macros + $area}]
+  } else {
+    set cells [expr {$cells + $area}]
+  }
+}
+set core [$block getCoreArea]
+set band [expr {$cells / ([$core dx] * double([$core dy]) - $macros)}]
+set density [expr {ceil(100 * ($band + 0.10)) / 100}]
+puts [format "logic band utilization %.1f%%, placement density %.2f" [expr {100 * $band}] $density]
+global_placement -density $density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# The clock unit to the south-west corner, beside the clock pin where the tree stage puts the divider
+# gates. Drawn by the gates' fanout, the placer left its dividers near the middle of the band (run place_06).
+set dbu [$block getDbUnitsPerMicron]
+set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set x [expr {[$clock_pin xMax] + 2 * $dbu}]
+set y [expr {[[$block getCoreArea] yMin] + 2 * $dbu}]
+foreach inst [$block getInsts] {
+  if {[string match u_clocks.* [$inst getName]]} {
+    $inst setLocation $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
 
 # chains by location, once the flops have found their places
 stitch_scan_chains [scan_chains 8]

@@ -2,13 +2,7 @@ source flow/settings.tcl
 set build $::env(BUILD)
 read_db $build/cts.odb
 
-read_corners
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
-skip_forwarded_hold
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+read_timing_after_tree
 
 # Clock nets at double spacing and the layer's own width. Every routing layer of the kit allows only the
 # widths of its LEF58_WIDTHTABLE (on M4 and M5 0.024 um, then 0.12 um), so a double-width wire of 0.048 um
@@ -36,9 +30,7 @@ report_tns
 
 # Timing is repaired on the global routes, and the design is then routed globally again. Incremental
 # routing during repair stopped with GRT-0229 on a clock net of this design.
-repair_design
-repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_after_tree
 detailed_placement
 check_placement
 global_route -congestion_report_file $build/route_congestion_repair.rpt

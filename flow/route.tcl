@@ -2,13 +2,7 @@ source flow/settings.tcl
 set build $::env(BUILD)
 read_db $build/global_route.odb
 
-read_corners
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
-skip_forwarded_hold
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+read_timing_after_tree
 estimate_parasitics -global_routing
 
 # Detailed routing is long, so it starts only with timing nearly met on the global routes. Setup has

@@ -36,8 +36,13 @@ set clock_layers {M4 M7}
 set pin_layers {horizontal M4 vertical M5}
 set routing_layers {M2 M3 M4 M5 M6 M7}
 
-# hold margin in ps at both corners, for the change from estimated to extracted wires
-set hold_margin 10
+# Hold margin in ps at both corners ahead of routing. Detailed routing took up to 10 ps of hold slack
+# from the repaired estimates (run eco_03), and the routed design must keep 5 ps beyond the uncertainty.
+set hold_margin 20
+
+# Longest wire in um that repair leaves unbuffered. At the platform's mean 32 ohm and 0.17 fF a um, 150 um
+# of wire alone gives about 60 ps of Elmore delay, a quarter of the 320 ps slew limit after routing detours.
+set max_wire_length 150
 
 # share of each layer's tracks held back in global routing
 set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
@@ -115,4 +120,69 @@ proc skip_forwarded_hold {} {
   set forwarded [get_clocks {half_clk_out qtr_clk_out}]
   set_false_path -hold -from $forwarded
   set_false_path -hold -to $forwarded
+}
+
+# the session of every stage after the tree: both corners, propagated clocks, and clock wires at M5's
+# resistance, since the platform's 51 ohm/um is nearly three times what the upper layers give
+proc read_timing_after_tree {} {
+  read_corners
+  set_dont_use $::dont_use
+  set ::clock_tree_built 1
+  read_constraints constraints/flow.sdc
+  skip_forwarded_hold
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# slew, capacitance and fanout first, then setup, then hold at both corners
+proc repair_after_tree {} {
+  repair_design -max_wire_length $::max_wire_length
+  repair_timing -setup -setup_margin 0 -skip_pin_swap
+  repair_timing -hold -hold_margin $::hold_margin
+}
+
+# largest fanout and longest bounding box among signal nets, clock nets aside
+proc report_net_extremes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set fanouts {}
+  set lengths {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads 0
+    set clocked 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+      if {[$iterm isClocked]} {
+        set clocked 1
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      incr loads [expr {[$bterm getIoType] eq "OUTPUT"}]
+      set box [$bterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    if {$clocked || [llength $xs] < 2} {
+      continue
+    }
+    set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    lappend fanouts [list $loads [$net getName]]
+    lappend lengths [list $length [$net getName]]
+  }
+  foreach {label list} [list "largest fanout" $fanouts "longest net (half perimeter, um)" $lengths] {
+    set top [lrange [lsort -real -decreasing -index 0 $list] 0 2]
+    puts "$label: [join [lmap item $top {format "%s %.1f" [lindex $item 1] [lindex $item 0]}] {, }]"
+  }
 }

@@ -86,3 +86,8 @@ min = 98
 [[goal]]
 figure = "bench_tile_gap_cycles"
 max = 8
+
+# outline at the 54% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 44000
