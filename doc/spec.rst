@@ -404,6 +404,21 @@ response slot and handshake state. The request line to the registers is then
 low for 60 ns, which ``sts_regs`` sees through its own synchronizer within
 three ``qtr_clk`` cycles (12 ns).
 
+Until the reset of its own domain has asserted once, every flop of a domain
+holds an arbitrary value, which is a random one in a simulation with random
+initial values. Before that point nothing is defined: the outputs may show any
+value, a divided clock may have a shortened period, and no invariant of a unit
+holds. With L the first ``core_clk`` edge at which the synchronizer's first
+stage samples ``rst_n`` low, ``core_rst`` asserts at L+3, and ``half_rst`` and
+``qtr_rst`` assert at the first edge of their own clocks after L+2, which falls
+no later than L+8 from any start state. The ring node is reset in the same way
+through its own synchronizer of ``ring_rst_n``. The invariants of a unit, which
+its RTL states as assertions, hold from the first assertion of their domain's
+reset onward, in every cycle in which that reset is low, and they are checked
+from that point. Because ``rst_n`` must stay low for at least 32 core cycles,
+every domain reset has asserted well before the first release, so no cycle
+after the release goes unchecked.
+
 A reset of one domain alone affects transfers in flight as follows.
 
 ================ ======================================================================================
@@ -447,7 +462,11 @@ Timing
 
 Timing is signed off at SS, 0.63 V, 100 C for setup and hold, and at FF for
 hold, with 5% OCV derates (10% on the SRAM, which has only a typical view).
-The flow repairs hold at both corners.
+The flow repairs hold at both corners with a margin of 20 ps beyond the
+uncertainty, after the tree and again on the global routes, because detailed
+routing took up to 10 ps of hold slack from the repaired estimates. The routed
+design must keep at least 5 ps of hold slack beyond the uncertainty at SS and
+FF, and the ECO stage mends only what routing takes from that margin.
 
 ================== ======= ============================== ============
 clock              period  setup uncertainty (3%)         hold
@@ -586,20 +605,101 @@ Power grid
 ----------
 
 The supply is 0.7 V. The static drop on each rail must stay within 3%, which is
-21 mV. Each SRAM is counted at 1.5 mW, so the ten macros draw 15 mW, or
-21.4 mA. The logic's share comes from the activity of the sustained workload
-run. The drop of the chip's grid above the block's supply pins is budgeted
-separately at the chip level, since the two drops add.
+21 mV, measured from the block's supply pins on M9. The design target is 2.4%
+(16.8 mV), so that a fifth of the limit is kept for later ECOs. The drop of the
+chip's grid above the block's supply pins is budgeted separately at the chip
+level, since the two drops add.
 
-========== ===================================================
-layers     use
-========== ===================================================
-M1, M2     standard-cell rails
-M4         SRAM supply stripes, joined to M5 by a macro grid
-M5, M6     straps
-M7         signals only
-M8, M9     mesh carrying the block's supply pins
-========== ===================================================
+The ten SRAMs draw most of the current. Sign-off adds the stated 1.5 mW to each
+macro's own Liberty power at the workload, so each SRAM counts about 4.35 mW.
+The logic's share comes from the activity of the sustained workload run.
+
+================================ ========== ========== =============================
+load                             power      current    source
+================================ ========== ========== =============================
+ten SRAMs, stated power          15.00 mW   21.43 mA   1.5 mW each
+ten SRAMs, Liberty power         28.46 mW   40.66 mA   workload activity, run eco_03
+logic                            23.48 mW   33.54 mA   workload activity, run eco_03
+total                            66.94 mW   95.63 mA   sign-off power, run eco_03
+================================ ========== ========== =============================
+
+Over the SRAM row the current density is 4.4 uA/um2 (62.1 mA over 14,045 um2).
+The logic averages 1.2 uA/um2 over the 27,840 um2 left beside the SRAMs and
+reaches 3.9 uA/um2 over a 10.8 um square and 6.4 uA/um2 over a 5.4 um square
+(run eco_03).
+
+The rails on M1 and M2 are joined to straps on M5 and M6 at a 5.4 um pitch. The
+M6 straps run across the whole core, SRAMs included. M7 straps at the mesh
+pitch carry the mesh on M8 and M9 down to M6, and each lies beside the M9 strap
+of its net, so M8 carries almost no current sideways. Over each SRAM a macro
+grid of M5 straps at the core's pitch joins the macro's M4 supply stripes to the
+M6 straps. Every strap width is taken from its layer's width table.
+
+====== ========== ========= ======= ======= =============== =================================
+layer  direction  width     spacing pitch   sheet (ohm/sq)  use
+====== ========== ========= ======= ======= =============== =================================
+M1, M2 along rows 0.018 um          0.54 um 1.268, 0.832    followpin rails
+M4                                                          SRAM supply stripes
+M5     vertical   0.12 um   0.072   5.4 um  0.463           straps, and the SRAM macro grid
+M6     horizontal 0.288 um  0.096   5.4 um  0.380           straps
+M7     vertical   0.544 um  0.48    10.8 um 0.401           straps
+M8     horizontal 1.6 um    1.0     10.8 um 0.401           mesh
+M9     vertical   1.6 um    1.0     10.8 um 0.401           mesh and the block's supply pins
+====== ========== ========= ======= ======= =============== =================================
+
+Pitches are those of one net, and the spacing is between the VDD and VSS straps
+of a pair. The sheet resistances are the kit's routing RC, with M8 and M9 at
+M7's value as sign-off takes them. The cuts count 17.2 ohm on V1 to V3, 11.8 on
+V4 and V5, 8.2 on V6 and V7, and 6.3 on V8.
+
+============ ==================== ========== =======================================
+connection   cuts at a crossing   cut pitch  reason
+============ ==================== ========== =======================================
+M1 to M2     along the rail       default
+M2 to M5     3, 2 and 2           default    stack of V2, V3 and V4
+M5 to M6     2                    default
+M6 to M7     28                   0.078 um   the LEF's 34 nm cut spacing is below
+                                             the deck's 45 nm between V6 cuts
+M7 to M8     147                  default
+M8 to M9     196                  0.114 um   the default V8 array is missing from
+                                             the streamed GDS
+============ ==================== ========== =======================================
+
+The M7 straps take the place of via stacks from the M8 mesh to the M5 straps.
+The stacks' landing pads on M6 and M7 were as tall as the 1.6 um mesh strap,
+which broke the deck's 640 nm maximum width of M6 (M6.W.2) and its 11 nm
+enclosure of V7 by M7 (V7.M7.EN.1). The stacks also stood only on the core's
+M5 straps, so the SRAM current ran along M6 to the channels before it could
+rise, and the drop reached 2.99% (run eco_03). The M7 straps take 2.5% of the
+M7 tracks (run pdn_02).
+
+The expected drop is the sum of the drops of each level for a square of the
+mesh pitch under a uniform load, from the M9 pins down to the rail. A strap fed
+at both ends drops I R / 8 under its own load I. Two cases bound the design:
+the SRAM row, whose current enters at M5, and the end of a channel row, where
+one M5 strap of each net serves the 7.7 um of rows between the macros' halos
+and the rows end in rail stubs of up to 5.3 um fed from one side.
+
+================================== ==================== ====================
+level                              SRAM row, 4.4 uA/um2 channel, 6.4 uA/um2
+================================== ==================== ====================
+V8 and V7 arrays                   0.05 mV              0.06 mV
+M7 strap, 10.8 um between M8       0.51 mV              0.74 mV
+V6 array                           0.08 mV              0.11 mV
+M6 strap, 10.8 um between M7       0.46 mV              0.66 mV
+V5, two cuts                       0.76 mV              1.57 mV
+M5 strap, 5.4 um between M6        0.34 mV              0.69 mV
+V2 to V4 stack                                          0.54 mV
+rail stub, 5.3 um                                       1.35 mV
+total                              2.2 mV (0.31%)       5.7 mV (0.82%)
+================================== ==================== ====================
+
+The estimate leaves out the current that the SRAM row and the channels share
+on M6 and M7. The solver gives 1.13% on VDD and 1.05% on VSS on the routed
+database of run pdn_02 at the workload power of run eco_03 (run pdn_03), with
+the worst node at the end of a row in the channel of the stitch SRAMs. The
+estimate and the solver's figure both meet the 2.4% target, and the solver's
+figure leaves 1.87 points (13.1 mV) of the limit.
 
 Scan
 ----
@@ -649,6 +749,13 @@ ECO               sizing, repair and hold at SS, then hold at FF, one corner a s
 finishing         fill, extraction, GDS, LEF, Liberty and the hand-off constraints
 later ECO         changes on the frozen database by script, with any RTL change as a patch
 ================= ===========================================================================
+
+Placement aims at a density ten points above the logic band's utilization
+(30% with the scan flops), so the cells spread over the whole band; the placer
+raises a target below its uniform floor (0.44 for this band) to that floor.
+Repair on the placed design splits every net of more than 20 loads and every
+wire longer than 150 um, and works to slew and capacitance margins of 20%, since
+the placement estimate does not see the detours of routing.
 
 SLVT cells are left to timing repair, and they may make up at most 28% of the
 cells. Every stage finds its objects by query (masters, name patterns, port

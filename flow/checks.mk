@@ -11,10 +11,10 @@ define expect_failure
 ! $(1) > $(2) 2>&1 && grep -q '$(3)' $(2) && echo "$(2): failed as expected"
 endef
 
-.PHONY: own-checks scan-shift reset-x clock-report slvt-share
+.PHONY: own-checks scan-shift reset-x clock-report slvt-share random-start
 .PHONY: own-check-cases scan-shift-cases reset-x-case clock-report-case slvt-share-case
 
-own-checks: scan-shift reset-x clock-report slvt-share check-floorplan
+own-checks: scan-shift reset-x clock-report slvt-share check-floorplan random-start
 
 # scan shift through every chain of the placed or final database
 scan-shift: $(BUILD)/$(SCAN_STAGE).odb
@@ -44,6 +44,12 @@ slvt-share: $(BUILD)/$(SLVT_STAGE).odb
 	@mkdir -p $(CHECKS)
 	SLVT_DB=$< $(CHECK_OPENROAD) scripts/slvt_share.tcl > $(CHECKS)/slvt_share.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/slvt_share.txt; exit $$status
+
+# every bench test from random register values, 24 seeds, with the bench that the sign-off run built
+random-start:
+	@mkdir -p $(CHECKS)
+	scripts/random_start.sh build/signoff/sts/bench/obj/bench $(CHECKS)/random_start > $(CHECKS)/random_start.txt 2>&1; \
+	  status=$$?; tail -5 $(CHECKS)/random_start.txt; exit $$status
 
 # each check must fail on a bad input
 own-check-cases: scan-shift-cases reset-x-case clock-report-case slvt-share-case

@@ -77,3 +77,11 @@ reason = "the request is held by the ring node while access_req is high and samp
 scheme = "qualified"
 from = ["access_read_data", "access_error"]
 reason = "the response is held by the registers while access_ack is high and sampled only after the ring node sees access_ack through its synchronizer"
+
+[[fault]]
+patch = "tests/cases/divider_phase_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/tile_switch_nine_cycles.patch"
+fails = "bench:run/test=split4k"

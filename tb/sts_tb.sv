@@ -135,6 +135,24 @@ module sts_tb;
     return released_once && n <= release_index + 12;
   endfunction
 
+  // unit invariants
+  // the design's flops are random until their domain's reset first asserts, so its assertions are
+  // turned on once core_rst, half_rst and qtr_rst have all asserted, well before the release
+  initial begin : invariant_start
+    $assertoff;
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
+    fork
+      @(posedge half_clk_out);
+      @(posedge qtr_clk_out);
+    join
+    @(negedge core_clk);
+    if (rst_n) begin
+      fail("rst_n released before every domain reset had asserted");
+    end
+    $asserton;
+  end
+
   // Divider phase. Edges at E0 and E0+1 still belong to the clock that runs through reset,
   // because the synchronizer's second stage sees the release only at E0+1.
   longint half_last = -1000;
