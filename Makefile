@@ -121,12 +121,33 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	  -rd in_files="$(CELL_GDS)" -rd tech_file=$(BUILD)/asap7.lyt -rd layer_map= -rd seal_file= \
 	  -rm $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log
 
-# hand-off views: abstract, a timing model per corner, netlist, parasitics and constraints
-$(BUILD)/views/sts.lef: flow/views.tcl constraints/func.sdc $(BUILD)/final.odb
+# hand-off views: abstract, a timing model and top-level constraints per corner, netlist and parasitics,
+# then the boundary timing of the models
+$(BUILD)/views/sts.lef: flow/views.tcl constraints/func.sdc constraints/top.sdc scripts/boundary_timing.py $(BUILD)/final.odb
 	mkdir -p $(BUILD)/views
 	for corner in slow typical fast; do \
 	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 || exit 1; \
 	done
+	mkdir -p $(BUILD)/boundary
+	python3 scripts/boundary_timing.py --views $(BUILD)/views --out $(BUILD)/boundary | tee $(BUILD)/boundary/boundary.txt
+
+.PHONY: boundary boundary-case views-commit
+
+boundary: $(BUILD)/views/sts.lef
+	python3 scripts/boundary_timing.py --views $(BUILD)/views --out $(BUILD)/boundary
+
+# the boundary timing must fail on a model without the qtr_clk_out arc
+boundary-case: $(BUILD)/views/sts.lef
+	mkdir -p $(BUILD)/boundary_case
+	python3 tests/cases/views_no_qtr_arc.py $(BUILD)/views $(BUILD)/boundary_case typical
+	! python3 scripts/boundary_timing.py --views $(BUILD)/boundary_case --out $(BUILD)/boundary_case --corners typical \
+	  > $(BUILD)/boundary_case/boundary.txt
+	grep 'qtr_clk_out is not reached by core_clk' $(BUILD)/boundary_case/boundary.txt
+
+# the committed copies, which the sign-off command compares with the views just built
+views-commit: $(BUILD)/views/sts.lef
+	mkdir -p views
+	cp $(BUILD)/views/sts.lef $(BUILD)/views/sts_*.lib $(BUILD)/views/sts_*.sdc views/
 
 layout-picture-final: $(BUILD)/final.odb
 	openroad -python scripts/layout_picture.py $(BUILD)/final.odb doc/layout.png

@@ -1,40 +1,127 @@
 Worsted-STS integration notes
 =============================
 
-These notes are for the chip level that places ``sts``. The ports and their
-behaviour are defined in the interface manual, and the block's internals in
-the specification.
+``sts`` is a hard block of 293.76 x 149.04 um for the chip level. It takes
+``core_clk`` at its south-west corner, divides it by 2 and 4 itself and
+forwards the divided clocks to its AXI and descriptor partners. The ports and
+their behaviour are defined in the interface manual, and the internals in the
+specification. Figures below come from run eco_03 unless stated otherwise.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database into
-``build/sts/views``:
+``make views`` writes the views from the final database into
+``build/sts/views``, one OpenROAD session for each corner, and then times the
+Liberty models at their boundary (``make boundary`` repeats that check alone).
+``make views-commit`` copies the abstract, the Liberty models and the
+top-level constraints into ``views/``, and the sign-off run compares those
+copies with the views just built. The committed copies were written from the
+eco_03 database.
 
-============== ==================================================================
-view           contents
-============== ==================================================================
-LEF            abstract with pins on their edges and obstructions on M1 to M7
-Liberty        one timing model for each corner (slow, typical, fast), each
-               written in a session of its own
-netlist        the final Verilog netlist, scan included
-SPEF           parasitics extracted from the final layout
-SDC            the block constraints, with ``half_clk_out`` and ``qtr_clk_out``
-               as clocks generated from ``core_clk``
-GDS            ``build/sts/final.gds`` (the SRAMs stay empty cells)
-============== ==================================================================
+============================ ==================================================================
+view                         contents
+============================ ==================================================================
+``sts.lef``                  abstract with signal pins on their edges, obstructions on M1 to M7
+                             and the supply mesh on M8 and M9 as pin shapes
+``sts_slow.lib``,            timing model of one corner (SS, TT, FF), each written in a session
+``sts_typical.lib``,         with only that corner loaded
+``sts_fast.lib``
+``sts_slow.sdc`` and so on   top-level constraints of the same corner, standalone, with every
+                             value resolved
+``sts.v``                    final netlist, scan included (build only)
+``sts_CORNER.spef``          parasitics extracted from the final layout (build only)
+``sts.sdc``                  the block constraints as written for the netlist, for a flat run
+                             (build only)
+``final.gds``                layout in ``build/sts``, with the SRAMs left as the kit's empty
+                             abstract cells (fakeram_256x128), which the chip level must fill
+============================ ==================================================================
+
+Every arc of a model is related to ``core_clk`` or ``ring_clk``, and includes
+the block's own clock tree. ``half_clk_out`` and ``qtr_clk_out`` have a
+positive unate arc from ``core_clk`` that follows the forwarded trees, so the
+top level propagates ``core_clk`` through the model to the forwarded ports.
+Because the divided clocks exist only inside the block, the top-level
+constraints give the AXI ports a two-cycle and the descriptor ports a
+four-cycle multicycle path against ``core_clk``, with hold at the launching
+edge. The ISP and ring budgets count from the mean clock arrival at the
+block's registers, which differs by corner, so each corner has its own
+constraints file.
+
+===================== ========= ========= =========
+figure, ps            SS        TT        FF
+===================== ========= ========= =========
+mean ``core_clk``     238.7     196.3     174.8
+arrival at registers
+mean ``ring_clk``     70.1      57.2      50.7
+arrival at registers
+``half_clk_out``      242.8     188.4     158.4
+from ``core_clk``
+``qtr_clk_out``       267.6     199.6     161.5
+from ``core_clk``
+===================== ========= ========= =========
+
+The forwarded clock figures are the rising edge at the port with the early
+derate (views of eco_03, ``make boundary``). The models leave out the clock
+port's driving cell, so the mean arrivals are 15 to 23 ps below those of the
+block's own sign-off.
+
+Pins
+----
+
+Signal pins sit on M4 on the east and west edges and on M5 on the north and
+south edges. Positions are the centres along the edge, in um from the
+south-west corner.
+
+====================================== ======= ===== ======= ===============
+pins                                   edge    layer count   position, um
+====================================== ======= ===== ======= ===============
+``rd_axi_``                            north   M5    311     113.4 to 143.2
+``wr_axi_``                            north   M5    345     234.2 to 267.3
+``half_clk_out``                       north   M5    1       241.1
+``isp_feed_``                          east    M4    101     58.3 to 67.9
+``isp_ret_``                           east    M4    132     68.0 to 80.6
+``desc_in_``                           west    M4    66      87.3 to 148.3
+``desc_out_``                          west    M4    66      81.0 to 87.2
+``qtr_clk_out``                        west    M4    1       80.9
+``ring_clk``                           west    M4    1       80.8
+``ring_in_``                           west    M4    65      74.6 to 80.7
+``ring_out_``                          west    M4    65      68.2 to 74.5
+``ring_rst_n``                         west    M4    1       71.5
+``core_clk``                           south   M5    1       3.2
+``scan_``                              south   M5    18      6.2 to 42.1
+``rst_n``                              south   M5    1       41.2
+====================================== ======= ===== ======= ===============
 
 Clocks
 ------
 
-``core_clk`` enters at the southwest corner. The block divides it by 2 and 4
-itself and forwards the results on ``half_clk_out`` (north edge) and
-``qtr_clk_out`` (west edge), each from its own clock gate and tree. The NoC
-adapter must clock its AXI side from ``half_clk_out`` and the sensor receivers
-their descriptor ports from ``qtr_clk_out``; the hand-off SDC defines both as
-generated clocks (edges 1 2 5 and 1 2 9 of ``core_clk``) on those ports, and the
-AXI and descriptor budgets count from them. The ISP is clocked by ``core_clk``
-and the register ring by ``ring_clk``, which is asynchronous to the rest.
+``core_clk`` enters at the south-west corner. Its tree reaches the SRAMs and
+the flops north and east of it, and the divider gates sit next to the pin.
+The chip tree must bring ``core_clk`` to that pin, and the models'
+clock-tree arcs give the block's insertion delay for balancing the partners.
+
+======================== ============= ============= ==========
+tree                     SS, ps        FF, ps        limit, ps
+======================== ============= ============= ==========
+``core_clk``             309.0         224.1         350
+``half_clk``             295.2         209.8         420
+``qtr_clk``              318.2         212.9         420
+``ring_clk``             102.7         66.9
+``half_clk_out``, port   294.9         188.4
+``qtr_clk_out``, port    323.3         191.3
+======================== ============= ============= ==========
+
+These are the latest arrivals with 5% OCV and the clock port driven by
+BUFx4_ASAP7_75t_R, from the project's clock report on the eco_03 database in
+functional mode.
+
+The NoC adapter must clock its AXI side from ``half_clk_out`` and the sensor
+receivers must clock their descriptor ports from ``qtr_clk_out``, each from
+the port and without a divider of their own. The AXI and descriptor budgets
+count from these clocks at the block's pins, so the partners' clock trees
+below the pins count against their budgets. The ISP is clocked by
+``core_clk`` and must be balanced to the block's mean arrival, and the
+register ring by ``ring_clk``, which is asynchronous to the other clocks.
 
 During ``rst_n`` the forwarded clocks keep running, with a gap of four to six
 core cycles at the assertion and at the release. No divided period is ever
@@ -42,14 +129,70 @@ shorter than nominal. From the release, the first divided edge falls on the
 eighth core edge after the one at which the synchronizer first samples
 ``rst_n`` high, and the phase is fixed from then on.
 
+Boundary timing
+---------------
+
+``scripts/boundary_timing.py`` reads each corner's Liberty model with that
+corner's top-level constraints in an OpenSTA session of its own, on a wrapper
+that instantiates the block with the kit's cells for the input drivers. The
+partners are the constraints' input and output delays: a NoC register on
+``half_clk_out`` at 0.9 ns, a receiver register on ``qtr_clk_out`` at
+2.0 ns, the ISP on ``core_clk`` at 0.4 ns and the ring at 5.0 ns, with 5% OCV.
+The check fails when a forwarded port is not reached by ``core_clk`` through
+the model, on a generated-clock fault, on a negative slack and on an
+interface without a timed path.
+
+The table gives the worst slack in ps of the views of eco_03 next to the
+block's own port timing in the sign-off run of eco_03 (flat layout, extracted
+parasitics, 5% OCV).
+
+=========== =========== =============== =============== =============== ===============
+corner      interface   boundary setup  boundary hold   own setup       own hold
+=========== =========== =============== =============== =============== ===============
+SS          AXI in      378.1           74.1            310.7           55.8
+SS          AXI out     547.0           123.0           534.7           97.9
+SS          desc in     1417.4          91.4            1273.9          70.1
+SS          desc out    1608.2          112.5           1598.7          84.2
+SS          ISP in      126.1           88.8            64.2            52.5
+SS          ISP out     205.8           184.5           222.7           184.3
+SS          ring in     4001.0          58.0            3949.8          47.2
+SS          ring out    4451.3          136.8           4456.4          133.0
+TT          AXI in      581.4           36.8            548.5           21.9
+TT          AXI out     689.0           81.0            680.4           63.8
+TT          desc in     1613.9          46.6            1487.1          30.8
+TT          desc out    1687.4          78.6            1681.0          59.6
+FF          AXI in      696.6           14.5            681.5           2.3
+FF          AXI out     771.0           58.2            764.2           44.9
+FF          desc in     1716.0          22.0            1598.1          9.2
+FF          desc out    1731.0          61.2            1726.0          47.0
+FF          ISP in      305.6           43.0            268.1           18.8
+FF          ISP out     396.0           79.9            408.3           83.1
+FF          ring in     4352.4          20.5            4325.8          13.0
+FF          ring out    4588.3          60.6            4591.6          59.9
+=========== =========== =============== =============== =============== ===============
+
+The boundary figures are up to 62 ps better than the block's own on inputs,
+because a model's setup and hold values are scalars that carry no derate,
+while the flat run derates the data and clock paths inside the block. The
+chip level must therefore keep margin on the inputs, in particular for hold
+at FF on the AXI and descriptor inputs. Outputs agree within about 25 ps.
+
+The check was seen to fail on a model of the typical corner whose
+``qtr_clk_out`` arc had been removed (``make boundary-case``)::
+
+   FAIL typical: Warning 1062: generated clock qtr_clk_out source pin qtr_clk_out missing paths from master clock core_clk.
+   FAIL qtr_clk_out is not reached by core_clk through the model (typical)
+   FAIL typical: desc in hold slack -153.1 ps
+   boundary timing FAIL
+
 Resets
 ------
 
 ``rst_n`` must be the interface reset (ARESETn) of the NoC adapter's AXI
-ports, of the ISP port and of the sensor receivers' descriptor ports. A reset
-of the block alone in mid-traffic would otherwise leave bursts, ISP beats and
-descriptor handshakes half done on the other side. ``ring_rst_n`` resets only
-the ring node, and the ring keeps flowing through it.
+ports, of the ISP port and of the sensor receivers' descriptor ports, so that
+a reset of the block in mid-traffic leaves no burst, ISP beat or descriptor
+handshake half done on the other side. ``ring_rst_n`` resets only the ring
+node, and the ring keeps flowing through it.
 
 ============== ========================== ==============================================
 reset          minimum length             notes
@@ -58,9 +201,11 @@ reset          minimum length             notes
 ``ring_rst_n`` 8 ``ring_clk`` cycles      requests to the node are retried meanwhile
 ============== ========================== ==============================================
 
-Both resets pass two-flop synchronizers. The valid and ready outputs fall a few
-cycles of their port's clock after the reset input falls, and rise only after
-the release sequence ends, one ``qtr_clk`` period after the first divided edge.
+Both resets pass two-flop synchronizers, and the top-level constraints bound
+them by 2 ns without clock latency and with no hold check. The valid and
+ready outputs fall a few cycles of their port's clock after the reset input
+falls, and rise only after the release sequence ends, one ``qtr_clk`` period
+after the first divided edge.
 
 AXI masters
 -----------
@@ -74,9 +219,13 @@ and high length bits are constant zero by construction.
 ISP
 ---
 
-The ISP must echo bits 1:0 of ``isp_feed_user`` on the return beat at the same
-position of the same row, and must mirror its own right margin on a tile whose
-``isp_feed_user`` bit 2 is set. It must keep its port in reset with ``rst_n``.
+The ISP must echo bits 1:0 of ``isp_feed_user`` on ``isp_ret_user`` of the
+return beat at the same position of the same row. The stitch unit counts
+return beats by position and reports a framing error in the tile-done
+descriptor otherwise. On a tile whose ``isp_feed_user`` bit 2 is set, the last
+of its tile row, the ISP must mirror its own right margin, since the block
+writes the last 8 columns of the frame from that tile. The ISP must keep its
+port in reset with ``rst_n``.
 
 Register ring
 -------------
@@ -88,16 +237,47 @@ that arrives while the node or the register side is in reset, returns with
 Scan
 ----
 
-``scan_mode`` and ``scan_en`` must be tied low in functional operation, and so
-must ``scan_in``. In test mode ``scan_mode`` opens every clock gate, so the
-whole block shifts on ``core_clk`` (chains 0 to 6) and ``ring_clk`` (chain 7),
-both at 10 ns. Every chain inverts at each stage.
+The block is full scan with eight chains. ``scan_mode``, ``scan_en`` and
+``scan_in`` must be tied low in functional operation. In test mode
+``scan_mode`` opens every clock gate and bypasses the dividers.
+
+====== =========== ====== ====================================================
+chains clock       flops  notes
+====== =========== ====== ====================================================
+0 to 6 core_clk    1,579  each, the three synchronous domains mixed
+7      ring_clk    128    the ring node's own chain
+====== =========== ====== ====================================================
+
+Both clocks shift at 10 ns, so a full load takes 15.8 us. Every chain inverts
+at each stage, since the kit's scan flops have only an inverting output, and
+``scan_out`` is low while ``scan_en`` is low.
 
 Power
 -----
 
-The supply is 0.7 V. The block's supply pins are the M9 straps of its M8/M9
-mesh; the chip grid must connect them from above. Static drop adds across the
-levels of a hierarchy, so the block's own drop must stay within the share of the
-3% budget that the chip level allots to it, and the measured figure is in the
-README.
+The supply is 0.7 V. The block's supply pins are the straps of its mesh:
+VDD and VSS alternate on M9 (vertical, 1.6 um wide, 27 a rail) and on M8
+(horizontal, 1.6 um wide, 13 for VDD and 14 for VSS). The chip grid must join
+them from M9, or on M8 between the block's straps. Static drop adds across
+the levels, so the chip grid's own drop above these pins comes on top of the
+block's.
+
+====== =============== ===============================================
+rail   static drop     worst point
+====== =============== ===============================================
+VDD    20.9 mV, 2.99%  ``sram_clock_buffer_3`` (117.6, 144.5)
+VSS    17.1 mV, 2.44%  ``u_feed.u_overlap2.u_macro`` (197.1, 104.8)
+====== =============== ===============================================
+
+These are from the sign-off run of eco_03, with ideal supplies on the M9 pin
+shapes and each SRAM counted at 1.5 mW. The block takes nearly all of the 3%
+limit on VDD, so the chip level has less than 0.1 mV of it left on that rail
+unless the limit is shared out again.
+
+Estimates
+---------
+
+The SRAM has only a typical Liberty view, and the block's sign-off applies a
+10% derate to it at every corner. Every timing figure above that includes an
+SRAM path, the models' arcs through the line banks, overlap stores and
+staging SRAMs included, is therefore an estimate. The drop figures take the SRAMs at their stated power.
