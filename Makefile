@@ -80,11 +80,14 @@ $(BUILD)/cts.hash: flow/cts.tcl flow/settings.tcl constraints/func.sdc constrain
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
 
-$(BUILD)/global_route.hash: flow/global_route.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(BUILD)/cts.odb FORCE
+$(BUILD)/global_route.hash: flow/global_route.tcl flow/global_route_fast.tcl flow/settings.tcl constraints/func.sdc \
+  constraints/flow.sdc $(BUILD)/cts.odb FORCE
 	$(call hash)
 
+# both corners, then hold at the fast corner alone
 $(BUILD)/global_route.odb: $(BUILD)/global_route.hash
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/global_route.log
+	$(OPENROAD) flow/global_route_fast.tcl 2>&1 | tee $(BUILD)/global_route_fast.log
 
 $(BUILD)/route.hash: flow/route.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(BUILD)/global_route.odb FORCE
 	$(call hash)
@@ -92,13 +95,16 @@ $(BUILD)/route.hash: flow/route.tcl flow/settings.tcl constraints/func.sdc const
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
 
-$(BUILD)/eco.hash: flow/eco.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(BUILD)/route.odb FORCE
+$(BUILD)/eco.hash: flow/eco.tcl flow/eco_route.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc \
+  $(BUILD)/route.odb FORCE
 	$(call hash)
 
-# one pass a corner, slow then fast
+# one pass a corner, slow then fast, each with its repairs and its routing in sessions of their own
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	CORNER=slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco_slow.log
+	CORNER=slow $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_slow_route.log
 	CORNER=fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco_fast.log
+	CORNER=fast $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_fast_route.log
 
 $(BUILD)/final.hash: flow/finish.tcl flow/settings.tcl $(BUILD)/eco.odb FORCE
 	$(call hash)

@@ -464,7 +464,9 @@ Timing is signed off at SS, 0.63 V, 100 C for setup and hold, and at FF for
 hold, with 5% OCV derates (10% on the SRAM, which has only a typical view).
 The flow repairs hold at both corners with a margin of 20 ps beyond the
 uncertainty, after the tree and again on the global routes, because detailed
-routing took up to 10 ps of hold slack from the repaired estimates. The routed
+routing took up to 10 ps of hold slack from the repaired estimates. The last
+hold repair ahead of routing loads the FF corner alone, since with both corners
+in one session the divided clocks carry part of the slow latency at FF. The routed
 design must keep at least 5 ps of hold slack beyond the uncertainty at SS and
 FF, and the ECO stage mends only what routing takes from that margin.
 
@@ -742,10 +744,11 @@ power grid        rails, straps, mesh and the macro grids
 scan              flop swap, chains stitched by location after global placement
 placement         global placement, repair, detailed placement
 clock tree        trees built and balanced, SRAM clock pins hung on after the build
-global routing    global routing, repair on the global routes, global routing again
+global routing    global routing, repair on the global routes at both corners, then hold at FF
+                  in a session of its own, and global routing again
 routing           detailed routing and the antenna check (the kit has no antenna rule)
-ECO               sizing, repair and hold at SS, then hold at FF, one corner a session,
-                  and detailed routing again
+ECO               sizing, net splitting, repair and hold at SS, then hold at FF, one corner a
+                  session on the extracted wires, and routing of the changed nets only
 finishing         fill, extraction, GDS, LEF, Liberty and the hand-off constraints
 later ECO         changes on the frozen database by script, with any RTL change as a patch
 ================= ===========================================================================

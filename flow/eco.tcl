@@ -3,10 +3,10 @@ set build $::env(BUILD)
 set corner $::env(CORNER)
 
 # One corner a session, as sign-off times it, so that the forwarded clocks keep their own latency and
-# their port paths get hold repair too. The slow pass also repairs setup and leaves its changed nets
-# unrouted. The fast pass then routes the whole design again: detailed routing over the wires of the
-# routed database stopped on checkConnectivity errors (run eco_01), at nets whose guides miss pins.
+# their port paths get hold repair too. The slow pass also repairs setup. Each pass routes only the nets
+# that its repairs changed.
 set start [dict get {slow route fast eco_slow} $corner]
+set finish [dict get {slow eco_slow fast eco} $corner]
 read_db $build/$start.odb
 foreach lib [dict get [list slow $slow_libs fast $fast_libs] $corner] {
   read_liberty $lib
@@ -18,10 +18,28 @@ source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # parasitics from the routed wires, with sign-off's extraction rules
+# extract_parasitics rewrites every wire in the database in driver order and drops the router's patch
+# shapes, and a detailed route over such wires broke thousands of nets (run eco_01). Each wire is kept
+# as its net's global wire during extraction and put back afterwards.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    [odb::dbWire_create $net 1] append $wire
+  }
+}
 set rules $platform/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $build/${start}_$corner.spef
+foreach net [$block getNets] {
+  set copy [$net getGlobalWire]
+  if {$copy ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+  }
+}
 read_spef $build/${start}_$corner.spef
 report_worst_slack -max
 report_worst_slack -min
@@ -29,39 +47,65 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 # Slew and capacitance are judged on the extracted wires, which repair_design does not use for a net it
-# has not changed (EST-0027), so the drivers of the failing nets are sized up here first. repair_design
-# then works on placement estimates with a margin of 10%, and timing repair on the extracted wires again.
-proc electrical_drivers {} {
+# has not changed (EST-0027), so the failing nets are mended here first. repair_design then works on
+# placement estimates with a margin of 10%, and timing repair on the extracted wires again.
+proc electrical_nets {} {
   utl::redirectStringBegin
   report_check_types -max_slew -max_capacitance -violators
   set report [utl::redirectStringEnd]
-  set drivers {}
+  set nets [dict create]
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        set inst [get_full_name [get_cells -of_objects $driver]]
-        if {$inst ni $drivers} {
-          lappend drivers $inst
-        }
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $nets $net] || $name ni [dict get $nets $net]} {
+        dict lappend nets $net $name
       }
     }
   }
-  return $drivers
+  return $nets
 }
 
-set block [ord::get_db_block]
-set before [dict create]
+# cells and net pins before the repairs
+set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  dict set pins [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 
-foreach name [electrical_drivers] {
-  set inst [sta::sta_to_db_inst [get_cells $name]]
+# A net that fails at its driver gets the next larger drive. One that fails only at its loads is set by
+# its wire, which a larger driver barely helps (2 ps in run eco_03), so a buffer halfway to the failing
+# loads takes them over.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+dict for {net_name failing} [electrical_nets] {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
   set master [[$inst getMaster] getName]
+  if {"[$inst getName]/[[$driver getMTerm] getName]" ni $failing} {
+    set load_x 0.0
+    set load_y 0.0
+    foreach name $failing {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found pin_x pin_y
+      set load_x [expr {$load_x + $pin_x / double([llength $failing])}]
+      set load_y [expr {$load_y + $pin_y / double([llength $failing])}]
+    }
+    lassign [$driver getAvgXY] found x y
+    set x [expr {($x + $load_x) / 2}]
+    set y [expr {($y + $load_y) / 2}]
+    insert_buffer -load_pins [get_pins $failing] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_split -net_name eco_split
+    puts "eco $corner: $net_name split ahead of [llength $failing] loads"
+    incr split
+    continue
+  }
   set bigger ""
   if {[regexp {^(.*x)(\d+)f?(_ASAP7_75t_\w+)$} $master -> stem drive tail]} {
     for {set size [expr {$drive + 1}]} {$size <= 24 && $bigger eq ""} {incr size} {
@@ -73,9 +117,9 @@ foreach name [electrical_drivers] {
     }
   }
   if {$bigger eq ""} {
-    puts "eco $corner: $name ($master) has no larger drive"
+    puts "eco $corner: [$inst getName] ($master) has no larger drive"
   } else {
-    puts "eco $corner: $name from $master to $bigger"
+    puts "eco $corner: [$inst getName] from $master to $bigger"
     $inst swapMaster [[ord::get_db] findMaster $bigger]
   }
 }
@@ -89,15 +133,15 @@ if {$corner eq "slow"} {
 repair_timing -hold -hold_margin $hold_margin
 
 # unchanged cells locked, so that legalization moves only new and resized ones
-set changed {}
+set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   } else {
-    lappend changed $inst
+    dict set changed $name 1
   }
 }
 detailed_placement
@@ -106,40 +150,35 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco $corner: [llength $changed] cells added or resized"
 
-# the wires of every net on a changed cell go, so that the router connects the moved pins afresh
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# The wires go from every net on a new or resized cell, and from every net whose pins changed, such as
+# the input net of a removed buffer. The other nets keep their wires and are not routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set ids [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+  set touched [expr {![dict exists $pins $name] || [dict get $pins $name] ne $ids}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set touched 1
     }
   }
-}
-if {$corner eq "slow"} {
-  write_db $build/eco_slow.odb
-  exit
-}
-
-# every signal and clock wire goes, and the design is routed again from fresh guides
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {$touched} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open
+  }
 }
-global_route -congestion_report_file $build/eco_congestion.rpt -verbose
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-check_antennas
-write_db $build/eco.odb
+puts "eco $corner: [dict size $changed] cells added or resized, wires taken off $rerouted nets, $open nets to route"
 
-extract_parasitics -ext_model_file $rules
-write_spef $build/eco_$corner.spef
-read_spef $build/eco_$corner.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+# The routing runs in a session of its own. Global routing in the session of the repairs, whose estimates
+# had restored the stored guides, ended in congestion after 615 hold buffers (run eco_04).
+write_db $build/${finish}_repaired.odb

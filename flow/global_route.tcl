@@ -39,5 +39,5 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-write_db $build/global_route.odb
+write_db $build/global_route_both.odb
 

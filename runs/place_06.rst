@@ -55,4 +55,4 @@ largest fanout after placement     50         20
 Spreading costs 15% of wire length. The register unit moved east toward the
 middle of the band, away from the west column that the specification gives
 it; it was not guided, since its 90 flops have no timing-critical path to the
-ring pins. Global and detailed routing of this placement are in run route_05.
+ring pins. Global and detailed routing of this placement are in run route_06.
