@@ -106,7 +106,14 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	CORNER=fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco_fast.log
 	CORNER=fast $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_fast_route.log
 
-$(BUILD)/final.hash: flow/finish.tcl flow/settings.tcl $(BUILD)/eco.odb FORCE
+# registers on long branch nets of the trees, moved below a leaf buffer on the routed database
+$(BUILD)/clock_eco.hash: flow/clock_eco.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(BUILD)/eco.odb FORCE
+	$(call hash)
+
+$(BUILD)/clock_eco.odb: $(BUILD)/clock_eco.hash
+	$(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(BUILD)/clock_eco.log
+
+$(BUILD)/final.hash: flow/finish.tcl flow/settings.tcl $(BUILD)/clock_eco.odb FORCE
 	$(call hash)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set build $::env(BUILD)
-read_db $build/eco.odb
+read_db $build/clock_eco.odb
 
 # decap and filler in every gap of every row, in each threshold flavour, since a gap takes the implant of
 # its neighbours

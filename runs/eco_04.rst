@@ -62,7 +62,11 @@ neighbouring wires. In the session of the repairs the same global route
 stopped the pass as well, and the repair session now only writes its
 database. A wire-dominated slew miss (a 136 um AXI ready net across the SRAM
 row) is now mended by a buffer halfway to its failing loads instead of one
-more drive step.
+more drive step. That code ran once, in a scratch session on the route_06
+database and its SS parasitics, where it placed a BUFx4 at (140.7, 97.9) um on
+the ready net and the slew report came out empty. No ECO pass has used it since:
+the slow pass of eco_04 fixed that net by a drive step before the change, and
+eco_05 met no slew miss.
 
 Holding global routing incremental around the repairs
 (``global_route -start_incremental`` before the first edit) stopped

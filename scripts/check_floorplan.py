@@ -149,20 +149,31 @@ def check_pins(block, srams):
             miss(f"{name} matches no pin rule")
 
 
-# the power mesh leaves M7 to signals: only via landing pads there
+# M7 straps of the power grid: upright, 0.544 um wide, 10.8 um apart on each net
 def check_supply_layers(block):
     for net in block.getNets():
-        if not net.isSpecial():
+        if not net.isSpecial() or net.getName() not in ("VDD", "VSS"):
             continue
+        centres = set()
         for swire in net.getSWires():
             for shape in swire.getWires():
-                if shape.isVia():
+                if shape.isVia() or shape.getTechLayer().getName() != "M7":
                     continue
-                if shape.getTechLayer().getName() == "M7":
-                    length = um(block, max(shape.getDX(), shape.getDY()))
-                    if length > 1.0:
-                        miss(f"{net.getName()} has a {length:.2f} um strap on M7")
-                        return
+                if um(block, max(shape.getDX(), shape.getDY())) <= 1.0:
+                    continue
+                if shape.getDY() < shape.getDX() or abs(um(block, shape.getDX()) - 0.544) > 0.001:
+                    miss(f"{net.getName()} has an M7 strap of {um(block, shape.getDX()):.3f} by "
+                         f"{um(block, shape.getDY()):.3f} um, not upright and 0.544 um wide")
+                    return
+                centres.add(shape.xMin() + shape.getDX() // 2)
+        if not centres:
+            miss(f"{net.getName()} has no strap on M7")
+            continue
+        xs = sorted(centres)
+        for left, right in zip(xs, xs[1:]):
+            if abs(um(block, right - left) - 10.8) > 0.001:
+                miss(f"{net.getName()} has M7 straps {um(block, right - left):.3f} um apart, not 10.8")
+                break
 
 
 def driven_loads(net):

@@ -85,3 +85,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/tile_switch_nine_cycles.patch"
 fails = "bench:run/test=split4k"
+
+[[rebuilt]]
+committed = "views/sts.lef"
+built = "build/sts/views/sts.lef"
+
+[[rebuilt]]
+committed = "views/sts_*.lib"
+built = "build/sts/views/sts_*.lib"
+
+[[rebuilt]]
+committed = "views/sts_*.sdc"
+built = "build/sts/views/sts_*.sdc"
