@@ -5,7 +5,7 @@ Worsted-STS integration notes
 ``core_clk`` at its south-west corner, divides it by 2 and 4 itself and
 forwards the divided clocks to its AXI and descriptor partners. The ports and
 their behaviour are defined in the interface manual, and the internals in the
-specification. Figures below come from run eco_03 unless stated otherwise.
+specification. Figures below come from run signoff_03 unless stated otherwise.
 
 Hand-off views
 --------------
@@ -16,7 +16,7 @@ Liberty models at their boundary (``make boundary`` repeats that check alone).
 ``make views-commit`` copies the abstract, the Liberty models and the
 top-level constraints into ``views/``, and the sign-off run compares those
 copies with the views just built. The committed copies were written from the
-eco_03 database.
+signoff_03 database.
 
 ============================ ==================================================================
 view                         contents
@@ -50,20 +50,20 @@ constraints file.
 ===================== ========= ========= =========
 figure, ps            SS        TT        FF
 ===================== ========= ========= =========
-mean ``core_clk``     238.7     196.3     174.8
+mean ``core_clk``     231.7     189.9     168.8
 arrival at registers
-mean ``ring_clk``     70.1      57.2      50.7
+mean ``ring_clk``     77.4      63.9      57.0
 arrival at registers
-``half_clk_out``      242.8     188.4     158.4
+``half_clk_out``      224.4     174.1     146.5
 from ``core_clk``
-``qtr_clk_out``       267.6     199.6     161.5
+``qtr_clk_out``       248.1     184.7     149.3
 from ``core_clk``
 ===================== ========= ========= =========
 
 The forwarded clock figures are the rising edge at the port with the early
-derate (views of eco_03, ``make boundary``). The models leave out the clock
-port's driving cell, so the mean arrivals are 15 to 23 ps below those of the
-block's own sign-off.
+derate (views of signoff_03, ``make boundary``). The models leave out the
+clock port's driving cell, so the mean arrivals are 9 to 24 ps below those of
+the block's own sign-off.
 
 Pins
 ----
@@ -103,17 +103,17 @@ clock-tree arcs give the block's insertion delay for balancing the partners.
 ======================== ============= ============= ==========
 tree                     SS, ps        FF, ps        limit, ps
 ======================== ============= ============= ==========
-``core_clk``             309.0         224.1         350
-``half_clk``             295.2         209.8         420
-``qtr_clk``              318.2         212.9         420
-``ring_clk``             102.7         66.9
-``half_clk_out``, port   294.9         188.4
-``qtr_clk_out``, port    323.3         191.3
+``core_clk``             295.9         211.8         350
+``half_clk``             295.5         210.2         420
+``qtr_clk``              305.2         208.5         420
+``ring_clk``             114.2         75.2
+``half_clk_out``, port   274.5         175.0
+``qtr_clk_out``, port    302.2         178.1
 ======================== ============= ============= ==========
 
 These are the latest arrivals with 5% OCV and the clock port driven by
-BUFx4_ASAP7_75t_R, from the project's clock report on the eco_03 database in
-functional mode.
+BUFx4_ASAP7_75t_R, from the project's clock report on the signoff_03 database
+in functional mode.
 
 The NoC adapter must clock its AXI side from ``half_clk_out`` and the sensor
 receivers must clock their descriptor ports from ``qtr_clk_out``, each from
@@ -142,47 +142,49 @@ The check fails when a forwarded port is not reached by ``core_clk`` through
 the model, on a generated-clock fault, on a negative slack and on an
 interface without a timed path.
 
-The table gives the worst slack in ps of the views of eco_03 next to the
-block's own port timing in the sign-off run of eco_03 (flat layout, extracted
-parasitics, 5% OCV).
+The table gives the worst slack in ps of the views of signoff_03 next to the
+block's own port timing in the sign-off run of signoff_03 (flat layout,
+extracted parasitics, 5% OCV).
 
 =========== =========== =============== =============== =============== ===============
 corner      interface   boundary setup  boundary hold   own setup       own hold
 =========== =========== =============== =============== =============== ===============
-SS          AXI in      378.1           74.1            310.7           55.8
-SS          AXI out     547.0           123.0           534.7           97.9
-SS          desc in     1417.4          91.4            1273.9          70.1
-SS          desc out    1608.2          112.5           1598.7          84.2
-SS          ISP in      126.1           88.8            64.2            52.5
-SS          ISP out     205.8           184.5           222.7           184.3
-SS          ring in     4001.0          58.0            3949.8          47.2
-SS          ring out    4451.3          136.8           4456.4          133.0
-TT          AXI in      581.4           36.8            548.5           21.9
-TT          AXI out     689.0           81.0            680.4           63.8
-TT          desc in     1613.9          46.6            1487.1          30.8
-TT          desc out    1687.4          78.6            1681.0          59.6
-FF          AXI in      696.6           14.5            681.5           2.3
-FF          AXI out     771.0           58.2            764.2           44.9
-FF          desc in     1716.0          22.0            1598.1          9.2
-FF          desc out    1731.0          61.2            1726.0          47.0
-FF          ISP in      305.6           43.0            268.1           18.8
-FF          ISP out     396.0           79.9            408.3           83.1
-FF          ring in     4352.4          20.5            4325.8          13.0
-FF          ring out    4588.3          60.6            4591.6          59.9
+SS          AXI in      348.2           119.1           297.3           97.4
+SS          AXI out     531.7           131.2           519.8           104.5
+SS          desc in     1309.3          128.0           1160.6          103.7
+SS          desc out    1563.9          122.3           1555.2          92.0
+SS          ISP in      140.6           118.5           78.8            80.4
+SS          ISP out     267.9           163.7           284.4           164.9
+SS          ring in     3828.5          79.3            3767.2          66.1
+SS          ring out    4450.9          134.5           4456.2          130.6
+TT          AXI in      573.5           67.3            539.3           49.2
+TT          AXI out     691.4           90.2            683.2           71.5
+TT          desc in     1532.5          69.6            1401.8          51.4
+TT          desc out    1649.0          90.8            1643.2          70.3
+FF          AXI in      697.0           35.5            674.7           20.3
+FF          AXI out     770.6           67.6            761.9           53.3
+FF          desc in     1653.3          35.1            1532.5          20.5
+FF          desc out    1691.6          73.9            1687.4          58.5
+FF          ISP in      346.6           49.9            310.3           25.0
+FF          ISP out     423.6           68.4            434.9           72.0
+FF          ring in     4274.7          29.8            4243.5          20.8
+FF          ring out    4582.4          58.7            4585.8          58.0
 =========== =========== =============== =============== =============== ===============
 
-The boundary figures are up to 62 ps better than the block's own on inputs,
-because a model's setup and hold values are scalars that carry no derate,
-while the flat run derates the data and clock paths inside the block. The
-chip level must therefore keep margin on the inputs, in particular for hold
-at FF on the AXI and descriptor inputs. Outputs agree within about 25 ps.
+The boundary figures are better than the block's own on every input (by up
+to 149 ps in setup on the descriptor inputs, 62 ps in setup on the others and
+38 ps in hold), because a model's setup and hold values are scalars that
+carry no derate, while the flat run derates the data and clock paths inside
+the block. The chip level must therefore keep margin on the inputs, in
+particular for hold at FF on the AXI and descriptor inputs. Outputs agree
+within about 30 ps.
 
 The check was seen to fail on a model of the typical corner whose
 ``qtr_clk_out`` arc had been removed (``make boundary-case``)::
 
    FAIL typical: Warning 1062: generated clock qtr_clk_out source pin qtr_clk_out missing paths from master clock core_clk.
    FAIL qtr_clk_out is not reached by core_clk through the model (typical)
-   FAIL typical: desc in hold slack -153.1 ps
+   FAIL typical: desc in hold slack -115.1 ps
    boundary timing FAIL
 
 Resets
@@ -265,14 +267,14 @@ block's.
 ====== =============== ===============================================
 rail   static drop     worst point
 ====== =============== ===============================================
-VDD    20.9 mV, 2.99%  ``sram_clock_buffer_3`` (117.6, 144.5)
-VSS    17.1 mV, 2.44%  ``u_feed.u_overlap2.u_macro`` (197.1, 104.8)
+VDD    8.1 mV, 1.16%   ``sram_clock_buffer_8`` (169.0, 144.5)
+VSS    7.6 mV, 1.09%   ``sram_clock_buffer_0`` (259.9, 144.7)
 ====== =============== ===============================================
 
-These are from the sign-off run of eco_03, with ideal supplies on the M9 pin
-shapes and each SRAM counted at 1.5 mW. The block takes nearly all of the 3%
-limit on VDD, so the chip level has less than 0.1 mV of it left on that rail
-unless the limit is shared out again.
+These are from the sign-off run of signoff_03, with ideal supplies on the M9
+pin shapes and each SRAM counted at 1.5 mW. The block takes about 1.2% of the
+3% limit on VDD, so the chip grid has about 12.9 mV (1.8%) of it left above
+these pins on that rail unless the limit is shared out again.
 
 Estimates
 ---------

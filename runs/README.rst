@@ -32,6 +32,14 @@ route_05   detailed route  0.0 (global)     not read  +5.2       0         0    
 eco_03     sign-off        +45.2 core_clk   0         +0.4 (FF)  0         327 (deck) 8,884.7
 pdn_01     grid alone      not timed        not timed not judged not run   0 (deck)   not placed
 pdn_02     ECO, stopped    0.0 (global)     not read  +4.6       0         0 (router) not read
+pdn_03     IR on pdn_02    not timed        not timed not judged not run   not run    not read
+place_06   placement       +57.2 core_clk   0         not judged not run   not routed not read
+route_06   detailed route  -5.0 (global)    -5.0      +10.6      0         0 (router) not read
+eco_04     ECO trial       +70.2 (SS)       0         -22.1 (FF) 373       82, stopped not read
+route_07   detailed route  -6.5 (global)    not read  +8.3       0         0 (router) not read
+eco_05     ECO             +76.4 (SS)       0         +18.6 (FF) 0         0 (router) 9,371
+signoff_02 sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
+signoff_03 sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
 ========== =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from
@@ -55,3 +63,10 @@ Records
 - signoff_01.rst: the first whole sign-off runs, with the report's misses and worst path (eco_02 and eco_03).
 - pdn_01.rst: a power grid with M7 straps, checked alone against the DRC deck (pdn_01).
 - pdn_02.rst: the M7-strap grid through placement, routing and part of the ECO stage (pdn_02).
+- pdn_03.rst: the static drop of the M7-strap grid against the old one (pdn_03).
+- place_06.rst: placement density from the logic band, fanout and wire bounds, the clock unit at its corner (place_06).
+- route_06.rst: global and detailed routing of the place_06 placement (route_06).
+- route_07.rst: hold at FF alone on the global routes (route_07).
+- eco_04.rst: the ECO stage keeps the routed wires; the cause of eco_01's failure (eco_04).
+- eco_05.rst: the ECO stage on the route_07 database (eco_05).
+- signoff_02.rst: the sign-off runs of the rebuilt flow and the clock ECO stage (signoff_02 and signoff_03).
