@@ -749,6 +749,8 @@ global routing    global routing, repair on the global routes at both corners, t
 routing           detailed routing and the antenna check (the kit has no antenna rule)
 ECO               sizing, net splitting, repair and hold at SS, then hold at FF, one corner a
                   session on the extracted wires, and routing of the changed nets only
+clock ECO         registers on a branch net more than 20 um from its buffer moved below the
+                  nearest leaf buffer of that net, on the routed database
 finishing         fill, extraction, GDS, LEF, Liberty and the hand-off constraints
 later ECO         changes on the frozen database by script, with any RTL change as a patch
 ================= ===========================================================================

@@ -73,5 +73,6 @@ passed on the same database: scan shift through all eight chains (7 x 1,579 and
 modes (core_clk skew 34.4 ps and insertion 295.9 ps at SS, crossings at most
 30.1 ps, port registers within 18.7 ps), SLVT share 2.3%, the floorplan check
 and 288 bench runs from 24 random starts. The DRC deck judged a sample of 90
-windows of 450, as the command does by default; a second sample is named in
-the README.
+windows of 450, as the command does by default; a second sample
+(``--only drc --seed 2``) also passed, with 57,527 markers in the 16 rules
+that stock blocks break too.
