@@ -35,7 +35,7 @@ pdn_02     ECO, stopped    0.0 (global)     not read  +4.6       0         0 (ro
 pdn_03     IR on pdn_02    not timed        not timed not judged not run   not run    not read
 place_06   placement       +57.2 core_clk   0         not judged not run   not routed not read
 route_06   detailed route  -5.0 (global)    -5.0      +10.6      0         0 (router) not read
-eco_04     ECO trial       +70.2 (SS)       0         -22.1 (FF) 373       82, stopped not read
+eco_04     ECO trial       +70.2 (SS)       0         -22.1 (FF) 373       82 (stop)  not read
 route_07   detailed route  -6.5 (global)    not read  +8.3       0         0 (router) not read
 eco_05     ECO             +76.4 (SS)       0         +18.6 (FF) 0         0 (router) 9,371
 signoff_02 sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)

@@ -1,5 +1,5 @@
 Run cts_06: the core_clk tree without obstruction avoidance, and a buffer for each SRAM
-======================================================================================
+=======================================================================================
 
 The cts_04 tree reached its latest core_clk flops, in the north-west corner
 west of the SRAM row, over a branch that ran up an SRAM channel and back. The

@@ -1,5 +1,5 @@
 Run eco_01: incremental routing of the ECO stage stopped on the routed database
-==============================================================================
+===============================================================================
 
 The first ECO pass ran at the slow corner on the route_04 database. On the
 extracted wires (flow constraints, SS) it read:

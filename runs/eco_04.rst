@@ -1,5 +1,5 @@
 Run eco_04: the ECO stage keeps the routed wires of the nets that it does not change
-===================================================================================
+====================================================================================
 
 The ECO stage of eco_03 repaired the routed database and then destroyed every
 signal and clock wire and routed the whole design again, because the

@@ -1,5 +1,5 @@
 Run pdn_01: a power grid with M7 straps, checked alone against the DRC deck
-==========================================================================
+===========================================================================
 
 The DRC misses of eco_03 (281 of M6.W.2 and 46 of V7.M7.EN.1) sit where the
 M8 mesh crosses the M5 straps. pdngen joins the two by a via stack whose

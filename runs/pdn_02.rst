@@ -1,5 +1,5 @@
 Run pdn_02: the M7-strap grid of pdn_01 through the flow, stopped at the ECO stage
-================================================================================
+==================================================================================
 
 The whole flow ran from the power grid stage with the trial grid of pdn_01
 (M7 straps of 0.544 um at a 10.8 um pitch joined to M6 and M8) and every

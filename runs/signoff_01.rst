@@ -52,7 +52,7 @@ figure                      eco_02          eco_03
 clock tree                  cts_04          cts_06
 setup, func, SS             met             +45.2 ps
 hold, FF                    -12.4 ps (15)   +0.4 ps
-slew over the limit         18 pins SS, 6 FF 6 pins FF
+slew over the limit         18 SS, 6 FF     6 pins FF
 clock slew at TT            79.2 ps (1 pin) 54.2 ps
 core_clk insertion, SS      not read        309.0 ps
 DRC markers judged          not read        327 in 2 rules
