@@ -70,16 +70,5 @@ check_antennas
 write_db $build/clock_eco.odb
 
 # timing at FF on the extracted wires
-foreach lib $fast_libs {
-  read_liberty $lib
-}
-set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
-source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/clock_eco_fast.spef
-read_spef $build/clock_eco_fast.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+read_timing_one_corner fast
+report_extracted $build/clock_eco_fast.spef

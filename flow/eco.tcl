@@ -8,13 +8,7 @@ set corner $::env(CORNER)
 set start [dict get {slow route fast eco_slow} $corner]
 set finish [dict get {slow eco_slow fast eco} $corner]
 read_db $build/$start.odb
-foreach lib [dict get [list slow $slow_libs fast $fast_libs] $corner] {
-  read_liberty $lib
-}
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
-source $platform/setRC.tcl
+read_timing_one_corner $corner
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # parasitics from the routed wires, with sign-off's extraction rules
@@ -83,7 +77,6 @@ foreach net [$block getNets] {
 # its wire, which a larger driver barely helps (2 ps in run eco_03), so a buffer halfway to the failing
 # loads takes them over.
 set dbu [$block getDbUnitsPerMicron]
-set split 0
 dict for {net_name failing} [electrical_nets] {
   set net [$block findNet $net_name]
   set driver [$net getFirstOutput]
@@ -103,7 +96,6 @@ dict for {net_name failing} [electrical_nets] {
     insert_buffer -load_pins [get_pins $failing] -buffer_cell BUFx4_ASAP7_75t_L \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_split -net_name eco_split
     puts "eco $corner: $net_name split ahead of [llength $failing] loads"
-    incr split
     continue
   }
   set bigger ""
@@ -171,13 +163,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-set open 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open
-  }
-}
-puts "eco $corner: [dict size $changed] cells added or resized, wires taken off $rerouted nets, $open nets to route"
+puts "eco $corner: [dict size $changed] cells added or resized, wires taken off $rerouted nets, [open_nets] nets to route"
 
 # The routing runs in a session of its own. Global routing in the session of the repairs, whose estimates
 # had restored the stored guides, ended in congestion after 615 hold buffers (run eco_04).

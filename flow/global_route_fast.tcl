@@ -5,13 +5,7 @@ read_db $build/global_route_both.odb
 # Hold at FF once more, with only that corner loaded. In a session with both corners the divided clocks
 # carry part of the slow latency at the fast corner too, so the routed design of run route_06 missed hold
 # at FF by 22 ps on 797 endpoints although both-corner repair had left 20 ps everywhere.
-foreach lib $fast_libs {
-  read_liberty $lib
-}
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
-source $platform/setRC.tcl
+read_timing_one_corner fast
 set_wire_rc -clock -layer M5
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -134,6 +134,41 @@ proc read_timing_after_tree {} {
   set_wire_rc -clock -layer M5
 }
 
+# the session of a pass with one corner loaded, as sign-off times it, so that the divided and forwarded
+# clocks keep their own latency
+proc read_timing_one_corner {corner} {
+  foreach lib [dict get [list slow $::slow_libs fast $::fast_libs] $corner] {
+    read_liberty $lib
+  }
+  set_dont_use $::dont_use
+  set ::clock_tree_built 1
+  read_constraints constraints/flow.sdc
+  source $::platform/setRC.tcl
+}
+
+# timing, slew and capacitance on the extracted wires of a routed database, with sign-off's extraction rules
+proc report_extracted {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# signal nets with two pins or more and no wire, which the next routing session must route
+proc open_nets {} {
+  set open 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  return $open
+}
+
 # slew, capacitance and fanout first, then setup, then hold at both corners
 proc repair_after_tree {} {
   repair_design -max_wire_length $::max_wire_length
