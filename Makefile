@@ -160,6 +160,7 @@ boundary-case: $(BUILD)/views/sts.lef
 # the committed copies, which the sign-off command compares with the views just built
 views-commit: $(BUILD)/views/sts.lef
 	mkdir -p views
+	rm -f views/sts.lef views/sts_*.lib views/sts_*.sdc
 	cp $(BUILD)/views/sts.lef $(BUILD)/views/sts_*.lib $(BUILD)/views/sts_*.sdc views/
 
 layout-picture-final: $(BUILD)/final.odb
