@@ -5,7 +5,7 @@ Worsted-STS integration notes
 ``core_clk`` at its south-west corner, divides it by 2 and 4 itself and
 forwards the divided clocks to its AXI and descriptor partners. The ports and
 their behaviour are defined in the interface manual, and the internals in the
-specification. Figures below come from run signoff_03 unless stated otherwise.
+specification. Figures below come from run release_01 unless stated otherwise.
 
 Hand-off views
 --------------
@@ -16,7 +16,7 @@ Liberty models at their boundary (``make boundary`` repeats that check alone).
 ``make views-commit`` copies the abstract, the Liberty models and the
 top-level constraints into ``views/``, and the sign-off run compares those
 copies with the views just built. The committed copies were written from the
-signoff_03 database.
+release_01 database.
 
 ============================ ==================================================================
 view                         contents
@@ -61,7 +61,7 @@ from ``core_clk``
 ===================== ========= ========= =========
 
 The forwarded clock figures are the rising edge at the port with the early
-derate (views of signoff_03, ``make boundary``). The models leave out the
+derate (views of release_01, ``make boundary``). The models leave out the
 clock port's driving cell, so the mean arrivals are 9 to 24 ps below those of
 the block's own sign-off.
 
@@ -112,7 +112,7 @@ tree                     SS, ps        FF, ps        limit, ps
 ======================== ============= ============= ==========
 
 These are the latest arrivals with 5% OCV and the clock port driven by
-BUFx4_ASAP7_75t_R, from the project's clock report on the signoff_03 database
+BUFx4_ASAP7_75t_R, from the project's clock report on the release_01 database
 in functional mode.
 
 The NoC adapter must clock its AXI side from ``half_clk_out`` and the sensor
@@ -142,14 +142,17 @@ The check fails when a forwarded port is not reached by ``core_clk`` through
 the model, on a generated-clock fault, on a negative slack and on an
 interface without a timed path.
 
-The table gives the worst slack in ps of the views of signoff_03 next to the
-block's own port timing in the sign-off run of signoff_03 (flat layout,
-extracted parasitics, 5% OCV).
+The table gives the worst slack in ps of the views of release_01 next to the
+block's own port timing in the sign-off run of release_01 (flat layout,
+extracted parasitics, 5% OCV): for each interface, the worst slack of the
+paths from its input ports or to its output ports in the command's timing
+tables (``timing/func/SS``, ``TT`` and ``FF``, file ``sta.tsv``), reset
+inputs left out.
 
 =========== =========== =============== =============== =============== ===============
 corner      interface   boundary setup  boundary hold   own setup       own hold
 =========== =========== =============== =============== =============== ===============
-SS          AXI in      348.2           119.1           297.3           97.4
+SS          AXI in      348.2           119.1           297.6           97.4
 SS          AXI out     531.7           131.2           519.8           104.5
 SS          desc in     1309.3          128.0           1160.6          103.7
 SS          desc out    1563.9          122.3           1555.2          92.0
@@ -157,13 +160,17 @@ SS          ISP in      140.6           118.5           78.8            80.4
 SS          ISP out     267.9           163.7           284.4           164.9
 SS          ring in     3828.5          79.3            3767.2          66.1
 SS          ring out    4450.9          134.5           4456.2          130.6
-TT          AXI in      573.5           67.3            539.3           49.2
+TT          AXI in      573.5           67.3            539.5           49.2
 TT          AXI out     691.4           90.2            683.2           71.5
 TT          desc in     1532.5          69.6            1401.8          51.4
 TT          desc out    1649.0          90.8            1643.2          70.3
-FF          AXI in      697.0           35.5            674.7           20.3
+TT          ISP in      274.1           73.1            229.1           43.9
+TT          ISP out     368.1           103.4           381.0           105.8
+TT          ring in     4113.3          46.6            4071.5          36.4
+TT          ring out    4535.0          86.1            4539.0          84.5
+FF          AXI in      697.0           35.5            674.8           20.3
 FF          AXI out     770.6           67.6            761.9           53.3
-FF          desc in     1653.3          35.1            1532.5          20.5
+FF          desc in     1653.4          35.1            1532.5          20.5
 FF          desc out    1691.6          73.9            1687.4          58.5
 FF          ISP in      346.6           49.9            310.3           25.0
 FF          ISP out     423.6           68.4            434.9           72.0
@@ -271,7 +278,7 @@ VDD    8.1 mV, 1.16%   ``sram_clock_buffer_8`` (169.0, 144.5)
 VSS    7.6 mV, 1.09%   ``sram_clock_buffer_0`` (259.9, 144.7)
 ====== =============== ===============================================
 
-These are from the sign-off run of signoff_03, with ideal supplies on the M9
+These are from the sign-off run of release_01, with ideal supplies on the M9
 pin shapes and each SRAM counted at 1.5 mW. The block takes about 1.2% of the
 3% limit on VDD, so the chip grid has about 12.9 mV (1.8%) of it left above
 these pins on that rail unless the limit is shared out again.

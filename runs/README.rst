@@ -40,6 +40,8 @@ route_07   detailed route  -6.5 (global)    not read  +8.3       0         0 (ro
 eco_05     ECO             +76.4 (SS)       0         +18.6 (FF) 0         0 (router) 9,371
 signoff_02 sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
 signoff_03 sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
+release_01 sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
+release_02 sign-off        +78.4 core_clk   0         +16.3 (FF) 0         0 (deck)   9,373 (56.3%)
 ========== =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from
@@ -70,3 +72,4 @@ Records
 - eco_04.rst: the ECO stage keeps the routed wires; the cause of eco_01's failure (eco_04).
 - eco_05.rst: the ECO stage on the route_07 database (eco_05).
 - signoff_02.rst: the sign-off runs of the rebuilt flow and the clock ECO stage (signoff_02 and signoff_03).
+- release_01.rst: the flow from an empty build folder, release 1.0, and the branch-net rule in the clock tree stage (release_01 and release_02).
