@@ -105,9 +105,13 @@ about 20 ps behind the rest of ``half_clk``. The move itself changes no
 that follows.
 
 Release 1.0 is made from release_01, whose margins are wider. The rule
-belongs in the clock tree stage, but it should go there together with a
-check of the clock nets' routed length against their pin boxes, so that a
-detour like this one is found and rerouted before sign-off.
+belongs in the clock tree stage, but the flow then needs a way to find such a
+detour before sign-off. Routed length against the pins' box does not single it
+out: over the 1,535 clock nets of each final database (``openroad -python``
+on ``final.odb``, wire length over the half-perimeter of the pins), the
+detoured net stands at 1.86, and clean nets reach 2.78 in release_01 and 2.25
+in release_02. The skew of the routed trees, as the project's clock report
+measures it, is the figure to check after routing.
 
 Figures
 -------
