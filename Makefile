@@ -74,20 +74,21 @@ final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/sts.lef
 
-$(BUILD)/cts.hash: flow/cts.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(BUILD)/place.odb FORCE
+# both stages: repairs at both corners, then hold at the fast corner alone
+$(BUILD)/cts.hash: flow/cts.tcl flow/hold.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(BUILD)/place.odb FORCE
 	$(call hash)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
+	STAGE=cts $(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/cts_hold.log
 
-$(BUILD)/global_route.hash: flow/global_route.tcl flow/global_route_fast.tcl flow/settings.tcl constraints/func.sdc \
+$(BUILD)/global_route.hash: flow/global_route.tcl flow/hold.tcl flow/settings.tcl constraints/func.sdc \
   constraints/flow.sdc $(BUILD)/cts.odb FORCE
 	$(call hash)
 
-# both corners, then hold at the fast corner alone
 $(BUILD)/global_route.odb: $(BUILD)/global_route.hash
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/global_route.log
-	$(OPENROAD) flow/global_route_fast.tcl 2>&1 | tee $(BUILD)/global_route_fast.log
+	STAGE=global_route $(OPENROAD) flow/hold.tcl 2>&1 | tee $(BUILD)/global_route_hold.log
 
 $(BUILD)/route.hash: flow/route.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(BUILD)/global_route.odb FORCE
 	$(call hash)

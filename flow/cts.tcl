@@ -207,4 +207,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-write_db $build/cts.odb
+write_db $build/cts_both.odb

@@ -36,7 +36,7 @@ set clock_layers {M4 M7}
 set pin_layers {horizontal M4 vertical M5}
 set routing_layers {M2 M3 M4 M5 M6 M7}
 
-# Hold margin in ps at both corners ahead of routing. Detailed routing took up to 10 ps of hold slack
+# Hold margin in ps at the fast corner ahead of routing. Detailed routing took up to 10 ps of hold slack
 # from the repaired estimates (run eco_03), and the routed design must keep 5 ps beyond the uncertainty.
 set hold_margin 20
 
@@ -169,11 +169,11 @@ proc open_nets {} {
   return $open
 }
 
-# slew, capacitance and fanout first, then setup, then hold at both corners
+# Slew, capacitance and fanout first, then setup. Hold is left to a session with the fast corner alone
+# (flow/hold.tcl), since with both corners loaded the fast corner's hold is not the one sign-off reads.
 proc repair_after_tree {} {
   repair_design -max_wire_length $::max_wire_length
   repair_timing -setup -setup_margin 0 -skip_pin_swap
-  repair_timing -hold -hold_margin $::hold_margin
 }
 
 # largest fanout and longest bounding box among signal nets, clock nets aside
