@@ -69,6 +69,8 @@ foreach gate [lrange $gates 0 1] {
     -buffer_name ${name}_trunk -net_name ${name}_trunk
 }
 repair_clock_nets
+# no register left on a long branch net (see move_branch_sinks)
+puts "clock tree: [llength [move_branch_sinks]] registers moved below leaf buffers"
 
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the net above the nearest core_clk
 # leaf buffer, so the SRAMs sit at the same depth as the flops. One buffer for both SRAMs of a channel
