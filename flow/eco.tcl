@@ -11,34 +11,9 @@ read_db $build/$start.odb
 read_timing_one_corner $corner
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# parasitics from the routed wires, with sign-off's extraction rules
-# extract_parasitics rewrites every wire in the database in driver order and drops the router's patch
-# shapes, and a detailed route over such wires broke thousands of nets (run eco_01). Each wire is kept
-# as its net's global wire during extraction and put back afterwards.
+# timing on the routed wires
+report_extracted $build/${start}_$corner.spef
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    [odb::dbWire_create $net 1] append $wire
-  }
-}
-set rules $platform/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $build/${start}_$corner.spef
-foreach net [$block getNets] {
-  set copy [$net getGlobalWire]
-  if {$copy ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    [odb::dbWire_create $net] append $copy
-    odb::dbWire_destroy $copy
-  }
-}
-read_spef $build/${start}_$corner.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
 
 # Slew and capacitance are judged on the extracted wires, which repair_design does not use for a net it
 # has not changed (EST-0027), so the failing nets are mended here first. repair_design then works on

@@ -13,8 +13,7 @@ read_timing_one_corner $corner
 # A pass that changed nothing leaves no net open and is not routed again: the detailed route of such a
 # pass (slow corner, run eco_05) swept the whole die for 9.5 minutes and found nothing to do.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set open [open_nets]
-if {$open > 0} {
+if {[open_nets] > 0} {
   # Where the kept wires fill the channels between the SRAMs, the new nets' guides overflow a few edges
   # even so, and 50 extra iterations left all 373 overflows of run eco_04 in place. Detailed routing moves
   # the neighbouring wires there, so the guides are taken as they are after a few iterations.

@@ -146,11 +146,29 @@ proc read_timing_one_corner {corner} {
   source $::platform/setRC.tcl
 }
 
-# timing, slew and capacitance on the extracted wires of a routed database, with sign-off's extraction rules
+# Timing, slew and capacitance on the extracted wires of a routed database, with sign-off's extraction
+# rules. extract_parasitics rewrites every wire in the database in driver order and drops the router's
+# patch shapes, and a detailed route over such wires broke thousands of nets (run eco_01). Each wire is
+# kept as its net's global wire during extraction and put back afterwards.
 proc report_extracted {spef} {
+  set nets [[ord::get_db_block] getNets]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      [odb::dbWire_create $net 1] append $wire
+    }
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
+  foreach net $nets {
+    set copy [$net getGlobalWire]
+    if {$copy ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      [odb::dbWire_create $net] append $copy
+      odb::dbWire_destroy $copy
+    }
+  }
   read_spef $spef
   report_worst_slack -max
   report_worst_slack -min
