@@ -97,7 +97,7 @@ read_spef $build/${start}_$corner.spef
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # unchanged cells locked, so that legalization moves only new and resized ones
 set changed [dict create]

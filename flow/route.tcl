@@ -9,19 +9,18 @@ estimate_parasitics -global_routing
 # come out 20 to 45 ps better on the routed wires of ASAP7 blocks, so a small miss may go on.
 # The scan-enable pins are left out of the setup bar: flow.sdc times scan_en at the functional period
 # only so that repair builds its tree, while it switches at the 10 ns shift period.
-# The hold bar is loose, since with both corners in one session the divided clocks carry part of the slow
-# latency at the fast corner (route_04: a core_clk capture at 271 ps against at most 237 ps with the fast
-# corner alone). The ECO stage repairs hold one corner a session on the routed wires.
+# Hold is judged in the global routing stage's session with FF alone, since with both corners in one
+# session the divided clocks carry part of the slow latency at the fast corner (route_04: a core_clk
+# capture at 271 ps against at most 237 ps with the fast corner alone).
 set setup 0.0
 foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
   if {![string match */SE [get_full_name [get_property $path endpoint]]]} {
     set setup [expr {min($setup, [get_property $path slack])}]
   }
 }
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "global routes: %.1f ps of setup slack without scan-enable pins, %.1f ps of hold slack" $setup $hold]
-if {$setup < -50 || $hold < -50} {
-  utl::error FLW 41 [format "global routes leave %.1f ps of setup and %.1f ps of hold slack" $setup $hold]
+puts [format "global routes: %.1f ps of setup slack without scan-enable pins" $setup]
+if {$setup < -50} {
+  utl::error FLW 41 [format "global routes leave %.1f ps of setup slack" $setup]
 }
 
 # detailed route

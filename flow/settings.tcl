@@ -27,7 +27,7 @@ proc read_corners {} {
   }
 }
 
-# cells kept out of repair: the kit's narrow and hold-only cells, the clock gates and the flops without a scan twin
+# cells kept out of repair: the kit's narrow cells and delay cells, the clock gates and the flops without a scan twin
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 
 # placement and routing layers
@@ -248,6 +248,17 @@ proc move_branch_sinks {} {
     }
   }
   return $moved
+}
+
+# Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67), which the dont_use pattern *xp* bars
+# along with the narrow cells. After the tree of run hold_01, 3,994 HB4xp67 mended the 3,724 endpoints for
+# which 6,342 BUFx2 had been needed. They are freed for hold repair alone, so that no other repair takes
+# such a slow cell.
+proc repair_hold {} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $delay_cells
 }
 
 # Slew, capacitance and fanout first, then setup. Hold is left to a session with the fast corner alone
