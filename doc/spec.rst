@@ -462,13 +462,15 @@ Timing
 
 Timing is signed off at SS, 0.63 V, 100 C for setup and hold, and at FF for
 hold, with 5% OCV derates (10% on the SRAM, which has only a typical view).
-The flow repairs hold at both corners with a margin of 20 ps beyond the
-uncertainty, after the tree and again on the global routes, because detailed
-routing took up to 10 ps of hold slack from the repaired estimates. The last
-hold repair ahead of routing loads the FF corner alone, since with both corners
-in one session the divided clocks carry part of the slow latency at FF. The routed
-design must keep at least 5 ps of hold slack beyond the uncertainty at SS and
-FF, and the ECO stage mends only what routing takes from that margin.
+The flow repairs hold at FF with a margin of 20 ps beyond the uncertainty,
+after the tree and again on the global routes, because detailed routing took up
+to 10 ps of hold slack from the repaired estimates. Each hold repair loads the
+FF corner alone, since with both corners in one session the divided clocks
+carry part of the slow latency at FF, and it inserts the kit's delay cells
+(HB1xp67 to HB4xp67) rather than buffers. The routed design must keep at least
+5 ps of hold slack beyond the uncertainty at SS and FF, and the ECO stage mends
+only what routing takes from that margin, with buffers, since no setup repair
+follows its last pass.
 
 ================== ======= ============================== ============
 clock              period  setup uncertainty (3%)         hold
@@ -743,14 +745,17 @@ floorplan         outline from the synthesized area, SRAM row and pins placed by
 power grid        rails, straps, mesh and the macro grids
 scan              flop swap, chains stitched by location after global placement
 placement         global placement, repair, detailed placement
-clock tree        trees built and balanced, SRAM clock pins hung on after the build
+clock tree        trees built and balanced, SRAM clock pins hung on after the build, registers
+                  on a branch net more than 20 um from its buffer moved below the nearest leaf
+                  buffer of that net, repair at both corners, then hold at FF in a session of
+                  its own
 global routing    global routing, repair on the global routes at both corners, then hold at FF
                   in a session of its own, and global routing again
 routing           detailed routing and the antenna check (the kit has no antenna rule)
 ECO               sizing, net splitting, repair and hold at SS, then hold at FF, one corner a
                   session on the extracted wires, and routing of the changed nets only
-clock ECO         registers on a branch net more than 20 um from its buffer moved below the
-                  nearest leaf buffer of that net, on the routed database
+clock ECO         the clock tree stage's branch-net rule applied again to the routed database,
+                  which is routed again only where a register moved
 finishing         fill, extraction, GDS, LEF, Liberty and the hand-off constraints
 later ECO         changes on the frozen database by script, with any RTL change as a patch
 ================= ===========================================================================

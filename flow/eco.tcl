@@ -97,7 +97,9 @@ read_spef $build/${start}_$corner.spef
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap
 }
-repair_hold
+# Buffers rather than delay cells here, since no setup repair follows the fast pass. At SS a delay cell
+# adds 90 to 170 ps, where a buffer adds about a third of that for the last picoseconds of hold.
+repair_timing -hold -hold_margin $hold_margin
 
 # unchanged cells locked, so that legalization moves only new and resized ones
 set changed [dict create]
