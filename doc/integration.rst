@@ -5,7 +5,7 @@ Worsted-STS integration notes
 ``core_clk`` at its south-west corner, divides it by 2 and 4 itself and
 forwards the divided clocks to its AXI and descriptor partners. The ports and
 their behaviour are defined in the interface manual, and the internals in the
-specification. Figures below come from run release_01 unless stated otherwise.
+specification. Figures below come from run release_03 unless stated otherwise.
 
 Hand-off views
 --------------
@@ -16,7 +16,7 @@ Liberty models at their boundary (``make boundary`` repeats that check alone).
 ``make views-commit`` copies the abstract, the Liberty models and the
 top-level constraints into ``views/``, and the sign-off run compares those
 copies with the views just built. The committed copies were written from the
-release_01 database.
+release_03 database.
 
 ============================ ==================================================================
 view                         contents
@@ -50,19 +50,19 @@ constraints file.
 ===================== ========= ========= =========
 figure, ps            SS        TT        FF
 ===================== ========= ========= =========
-mean ``core_clk``     231.7     189.9     168.8
+mean ``core_clk``     231.6     189.8     168.7
 arrival at registers
-mean ``ring_clk``     77.4      63.9      57.0
+mean ``ring_clk``     77.6      64.0      57.2
 arrival at registers
-``half_clk_out``      224.4     174.1     146.5
+``half_clk_out``      223.7     173.5     146.0
 from ``core_clk``
-``qtr_clk_out``       248.1     184.7     149.3
+``qtr_clk_out``       248.4     184.9     149.4
 from ``core_clk``
 ===================== ========= ========= =========
 
 The forwarded clock figures are the rising edge at the port with the early
-derate (views of release_01, ``make boundary``). The models leave out the
-clock port's driving cell, so the mean arrivals are 9 to 24 ps below those of
+derate (views of release_03, ``make boundary``). The models leave out the
+clock port's driving cell, so the mean arrivals are 9 to 25 ps below those of
 the block's own sign-off.
 
 Pins
@@ -103,16 +103,16 @@ clock-tree arcs give the block's insertion delay for balancing the partners.
 ======================== ============= ============= ==========
 tree                     SS, ps        FF, ps        limit, ps
 ======================== ============= ============= ==========
-``core_clk``             295.9         211.8         350
-``half_clk``             295.5         210.2         420
-``qtr_clk``              305.2         208.5         420
-``ring_clk``             114.2         75.2
-``half_clk_out``, port   274.5         175.0
-``qtr_clk_out``, port    302.2         178.1
+``core_clk``             295.1         211.3         350
+``half_clk``             292.7         207.4         420
+``qtr_clk``              304.3         207.8         420
+``ring_clk``             114.6         75.4
+``half_clk_out``, port   273.7         174.4
+``qtr_clk_out``, port    302.3         178.1
 ======================== ============= ============= ==========
 
 These are the latest arrivals with 5% OCV and the clock port driven by
-BUFx4_ASAP7_75t_R, from the project's clock report on the release_01 database
+BUFx4_ASAP7_75t_R, from the project's clock report on the release_03 database
 in functional mode.
 
 The NoC adapter must clock its AXI side from ``half_clk_out`` and the sensor
@@ -142,8 +142,8 @@ The check fails when a forwarded port is not reached by ``core_clk`` through
 the model, on a generated-clock fault, on a negative slack and on an
 interface without a timed path.
 
-The table gives the worst slack in ps of the views of release_01 next to the
-block's own port timing in the sign-off run of release_01 (flat layout,
+The table gives the worst slack in ps of the views of release_03 next to the
+block's own port timing in the sign-off run of release_03 (flat layout,
 extracted parasitics, 5% OCV): for each interface, the worst slack of the
 paths from its input ports or to its output ports in the command's timing
 tables (``timing/func/SS``, ``TT`` and ``FF``, file ``sta.tsv``), reset
@@ -152,35 +152,35 @@ inputs left out.
 =========== =========== =============== =============== =============== ===============
 corner      interface   boundary setup  boundary hold   own setup       own hold
 =========== =========== =============== =============== =============== ===============
-SS          AXI in      348.2           119.1           297.6           97.4
-SS          AXI out     531.7           131.2           519.8           104.5
-SS          desc in     1309.3          128.0           1160.6          103.7
-SS          desc out    1563.9          122.3           1555.2          92.0
-SS          ISP in      140.6           118.5           78.8            80.4
-SS          ISP out     267.9           163.7           284.4           164.9
-SS          ring in     3828.5          79.3            3767.2          66.1
-SS          ring out    4450.9          134.5           4456.2          130.6
-TT          AXI in      573.5           67.3            539.5           49.2
-TT          AXI out     691.4           90.2            683.2           71.5
-TT          desc in     1532.5          69.6            1401.8          51.4
-TT          desc out    1649.0          90.8            1643.2          70.3
-TT          ISP in      274.1           73.1            229.1           43.9
-TT          ISP out     368.1           103.4           381.0           105.8
-TT          ring in     4113.3          46.6            4071.5          36.4
-TT          ring out    4535.0          86.1            4539.0          84.5
-FF          AXI in      697.0           35.5            674.8           20.3
-FF          AXI out     770.6           67.6            761.9           53.3
-FF          desc in     1653.4          35.1            1532.5          20.5
-FF          desc out    1691.6          73.9            1687.4          58.5
-FF          ISP in      346.6           49.9            310.3           25.0
-FF          ISP out     423.6           68.4            434.9           72.0
-FF          ring in     4274.7          29.8            4243.5          20.8
-FF          ring out    4582.4          58.7            4585.8          58.0
+SS          AXI in      346.5           120.8           309.5           99.4
+SS          AXI out     485.7           130.6           473.5           104.0
+SS          desc in     1255.6          122.0           1106.6          98.6
+SS          desc out    1558.7          122.2           1549.8          91.9
+SS          ISP in      128.5           112.1           67.1            75.0
+SS          ISP out     255.7           150.5           272.5           148.9
+SS          ring in     3766.5          86.4            3703.8          73.0
+SS          ring out    4454.9          138.2           4460.1          132.5
+TT          AXI in      573.0           70.3            546.9           53.6
+TT          AXI out     650.5           89.8            642.0           71.2
+TT          desc in     1496.5          69.4            1365.2          51.7
+TT          desc out    1647.6          90.4            1641.7          70.2
+TT          ISP in      263.7           73.4            218.5           44.9
+TT          ISP out     360.3           94.6            373.7           95.3
+TT          ring in     4078.9          51.9            4036.3          41.7
+TT          ring out    4538.1          88.5            4542.0          85.9
+FF          AXI in      696.0           43.1            680.7           28.7
+FF          AXI out     744.9           67.4            738.4           53.1
+FF          desc in     1628.3          37.4            1506.5          23.0
+FF          desc out    1692.6          74.8            1688.2          59.1
+FF          ISP in      336.3           49.7            299.5           24.9
+FF          ISP out     418.7           62.6            430.6           65.0
+FF          ring in     4253.9          35.1            4222.3          26.3
+FF          ring out    4584.8          60.4            4588.0          59.2
 =========== =========== =============== =============== =============== ===============
 
 The boundary figures are better than the block's own on every input (by up
-to 149 ps in setup on the descriptor inputs, 62 ps in setup on the others and
-38 ps in hold), because a model's setup and hold values are scalars that
+to 149 ps in setup on the descriptor inputs, 63 ps in setup on the others and
+37 ps in hold), because a model's setup and hold values are scalars that
 carry no derate, while the flat run derates the data and clock paths inside
 the block. The chip level must therefore keep margin on the inputs, in
 particular for hold at FF on the AXI and descriptor inputs. Outputs agree
@@ -191,7 +191,7 @@ The check was seen to fail on a model of the typical corner whose
 
    FAIL typical: Warning 1062: generated clock qtr_clk_out source pin qtr_clk_out missing paths from master clock core_clk.
    FAIL qtr_clk_out is not reached by core_clk through the model (typical)
-   FAIL typical: desc in hold slack -115.1 ps
+   FAIL typical: desc in hold slack -115.5 ps
    boundary timing FAIL
 
 Resets
@@ -274,13 +274,13 @@ block's.
 ====== =============== ===============================================
 rail   static drop     worst point
 ====== =============== ===============================================
-VDD    8.1 mV, 1.16%   ``sram_clock_buffer_8`` (169.0, 144.5)
-VSS    7.6 mV, 1.09%   ``sram_clock_buffer_0`` (259.9, 144.7)
+VDD    7.7 mV, 1.10%   ``sram_clock_buffer_3`` (117.6, 144.5)
+VSS    7.5 mV, 1.07%   ``sram_clock_buffer_0`` (259.9, 144.7)
 ====== =============== ===============================================
 
-These are from the sign-off run of release_01, with ideal supplies on the M9
-pin shapes and each SRAM counted at 1.5 mW. The block takes about 1.2% of the
-3% limit on VDD, so the chip grid has about 12.9 mV (1.8%) of it left above
+These are from the sign-off run of release_03, with ideal supplies on the M9
+pin shapes and each SRAM counted at 1.5 mW. The block takes about 1.1% of the
+3% limit on VDD, so the chip grid has about 13.3 mV (1.9%) of it left above
 these pins on that rail unless the limit is shared out again.
 
 Estimates

@@ -42,6 +42,8 @@ signoff_02 sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (de
 signoff_03 sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
 release_01 sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
 release_02 sign-off        +78.4 core_clk   0         +16.3 (FF) 0         0 (deck)   9,373 (56.3%)
+hold_01    global route    +4.6 (global)    0         -7.6 (FF)  0         not routed not read
+release_03 sign-off        +49.9 core_clk   0         +15.9 (FF) 0         0 (deck)   9,166 (55.8%)
 ========== =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from
@@ -73,3 +75,5 @@ Records
 - eco_05.rst: the ECO stage on the route_07 database (eco_05).
 - signoff_02.rst: the sign-off runs of the rebuilt flow and the clock ECO stage (signoff_02 and signoff_03).
 - release_01.rst: the flow from an empty build folder, release 1.0, and the branch-net rule in the clock tree stage (release_01 and release_02).
+- hold_01.rst: hold repaired with FF alone, and with the kit's delay cells (hold_01).
+- release_03.rst: the flow with those hold repairs and the branch-net rule from an empty build folder, release 1.1 (release_03).

@@ -33,15 +33,15 @@ repairs. Two thirds of the endpoints are scan inputs, whose Q-to-SI paths have
 no logic between the flops, and a fifth are SRAM inputs:
 
 ========================== ===== ============================ =====
-endpoints under 20 ps       count endpoints under 20 ps         count
+endpoints under 20 ps      count endpoints under 20 ps        count
 ========================== ===== ============================ =====
-SI, core_clk to core_clk    715  SRAM inputs (core_clk)        744
-SI, qtr_clk to qtr_clk      661  D, half_clk_out to half_clk   175
-SI, core_clk to half_clk    270  D, core_clk to core_clk       132
-SI, half_clk to core_clk    267  D, core_clk to half_clk       124
-SI, qtr_clk to core_clk     162  D, ring_clk to ring_clk        43
-SI, core_clk to qtr_clk     156  D, qtr_clk_out to qtr_clk      38
-SI, other pairs             237  total                        3,724
+SI, core_clk to core_clk   715   SRAM inputs (core_clk)       744
+SI, qtr_clk to qtr_clk     661   D, half_clk_out to half_clk  175
+SI, core_clk to half_clk   270   D, core_clk to core_clk      132
+SI, half_clk to core_clk   267   D, core_clk to half_clk      124
+SI, qtr_clk to core_clk    162   D, ring_clk to ring_clk      43
+SI, core_clk to qtr_clk    156   D, qtr_clk_out to qtr_clk    38
+SI, other pairs            237   total                        3,724
 ========================== ===== ============================ =====
 
 At FF an ``HB4xp67_ASAP7_75t_R`` gives 40.7 ps into 1.44 fF at 5 ps input
@@ -81,7 +81,7 @@ Run release_03 builds the whole design with this flow.
 figure                            release_01     hold_01        hold_01, HB
 ================================= ============== ============== ==============
 hold cells after the tree          7,200 BUFx2   6,342 BUFx2    3,994 HB4xp67
-hold cells on the global routes    1,856 BUFx2   1,043 BUFx2    see release_03
+hold cells on the global routes    1,856 BUFx2   1,043 BUFx2    598 (release_03)
 setup after the tree's repairs     +5.9 ps       +5.6 ps        +5.6 ps
 ================================= ============== ============== ==============
 
