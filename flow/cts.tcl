@@ -101,7 +101,8 @@ foreach gate $register_gates {
       foreach pin {CLK ENA SE} {
         [$instance findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block $name]
+      # a net named after an instance would read back from SPEF as a pin of that instance (STA-1652)
+      set net [odb::dbNet_create $block ${name}_clock]
       $net setSigType CLOCK
       [$instance findITerm GCLK] connect $net
       foreach sink $part {
@@ -348,12 +349,12 @@ foreach gate $register_gates {
 }
 
 # Each SRAM gate hangs on a tree net through a tap buffer of its own, placed beside the net's driver, and
-# a repeater halfway, so that the long wire to the SRAM loads the tap buffers and not the tree: hung on the root nets directly in
-# run gates_01, the gates' wires slowed the whole core_clk tree by 70 ps. The tap starts on the net above
-# the core_clk leaf buffer nearest the SRAM, where the SRAM is clocked about as late as the flops. The
-# SRAM's inputs need 50 ps of hold, more than a flop's clock to output, so the tap then climbs the tree a
-# buffer at a time until the inputs meet the SRAM hold margin at the fast corner, as long as they keep
-# 150 ps of setup at the slow corner.
+# a repeater halfway, so that the long wire to the SRAM loads the tap buffers and not the tree: hung on
+# the root nets directly in run gates_01, the gates' wires slowed the whole core_clk tree by 70 ps. The
+# tap starts on the net above the core_clk leaf buffer nearest the SRAM, where the SRAM is clocked about
+# as late as the flops. The SRAM's inputs need 50 ps of hold, more than a flop's clock to output, so the
+# tap then climbs the tree a buffer at a time until the inputs meet the SRAM hold margin at the fast
+# corner, as long as they keep 150 ps of setup at the slow corner.
 proc move_tap {tap net} {
   [$tap findITerm A] disconnect
   [$tap findITerm A] connect $net
@@ -364,31 +365,25 @@ proc move_tap {tap net} {
   lassign [[$driver getInst] getLocation] x y
   $tap setLocation $x $y
   # the repeater halfway to the gate, so that neither wire is long enough to slow the clock edge
-  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set repeater [$iterm getInst]
-    }
-  }
-  foreach iterm [[[$repeater findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set gate [$iterm getInst]
-    }
-  }
+  lassign [dict get $::tap_parts [$tap getName]] repeater gate
   lassign [$gate getLocation] gate_x gate_y
   $repeater setLocation [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}]
 }
 # the builder's own leaf buffers, not the buffers ahead of early register gates
 set leaves [lmap leaf [leaf_buffers $core_net] {expr {[string match clkbuf_leaf_* [$leaf getName]] ? $leaf : [continue]}}]
 set taps {}
+set ::tap_parts {}
 set index 0
 foreach gate $sram_gates {
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] sram_tap_$index]
   set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] sram_tap_${index}_repeat]
-  set net [odb::dbNet_create $block sram_tap_$index]
+  dict set ::tap_parts [$tap getName] [list $repeater $gate]
+  # nets named apart from their buffers, since SPEF reads a net named after an instance as its pin
+  set net [odb::dbNet_create $block sram_tap_${index}_clock]
   $net setSigType CLOCK
   [$tap findITerm Y] connect $net
   [$repeater findITerm A] connect $net
-  set net [odb::dbNet_create $block sram_tap_${index}_repeat]
+  set net [odb::dbNet_create $block sram_tap_${index}_repeat_clock]
   $net setSigType CLOCK
   [$repeater findITerm Y] connect $net
   [$gate findITerm CLK] connect $net

@@ -9,14 +9,13 @@ set start [dict get {slow route fast eco_slow} $corner]
 set finish [dict get {slow eco_slow fast eco} $corner]
 read_db $build/$start.odb
 
-# A net named after an instance reads back from SPEF as a pin of that instance, so the clone gates' clock
-# nets, named after their gates by the tree stage, went unannotated (STA-1652, run release_04). Such
-# nets take a suffix.
+# A net named after an instance reads back from SPEF as a pin of that instance, which leaves the net
+# unannotated (STA-1652, the tree stage's clone nets in run release_04). The stages name their nets apart
+# from their cells, and a database that breaks the rule stops here.
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_clock
-  }
+set clashes [lmap net [$block getNets] {expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]}}]
+if {[llength $clashes]} {
+  utl::error FLW 40 "[llength $clashes] nets share an instance's name: [lrange $clashes 0 9]"
 }
 
 read_timing_one_corner $corner
@@ -29,10 +28,14 @@ set block [ord::get_db_block]
 # Slew and capacitance are judged on the extracted wires, which repair_design does not use for a net it
 # has not changed (EST-0027), so the failing nets are mended here first. repair_design then works on
 # placement estimates with a margin of 10%, and timing repair on the extracted wires again.
+# A pin within 10% of the kit's 320 ps slew limit counts as failing, since sign-off's extraction read an
+# enable net 0.8% over the limit where this stage's read it under (run release_04).
 proc electrical_nets {} {
+  set_max_transition [expr {0.9 * $::slew_limit}] [current_design]
   utl::redirectStringBegin
   report_check_types -max_slew -max_capacitance -violators
   set report [utl::redirectStringEnd]
+  set_max_transition $::slew_limit [current_design]
   set nets [dict create]
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
@@ -80,7 +83,7 @@ dict for {net_name failing} [electrical_nets] {
     set x [expr {($x + $load_x) / 2}]
     set y [expr {($y + $load_y) / 2}]
     insert_buffer -load_pins [get_pins $failing] -buffer_cell BUFx4_ASAP7_75t_L \
-      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_split -net_name eco_split
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_split -net_name eco_split_net
     puts "eco $corner: $net_name split ahead of [llength $failing] loads"
     continue
   }

@@ -31,13 +31,11 @@ if {[open_nets] > 0} {
     if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> name pin]} {
       error $message
     }
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
-    }
-    set net [[$inst findITerm $pin] getNet]
+    set net [[[[ord::get_db_block] findInst $name] findITerm $pin] getNet]
     puts "eco $corner: no access point at $name/$pin, [$net getName] routed again"
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 } else {
   puts "eco $corner: no net to route"

@@ -58,6 +58,9 @@ set sram_hold_margin 36
 # estimates. At 0, run release_03 signed off with 49.9 ps.
 set setup_margin 80
 
+# the kit's slew limit in ps (its cells' max_transition), which sign-off's electrical check applies
+set slew_limit 320
+
 # Longest wire in um that repair leaves unbuffered. At the platform's mean 32 ohm and 0.17 fF a um, 150 um
 # of wire alone gives about 60 ps of Elmore delay, a quarter of the 320 ps slew limit after routing detours.
 set max_wire_length 150
@@ -281,8 +284,11 @@ proc repair_hold {} {
 
 # Slew, capacitance and fanout first, then setup. Hold is left to a session with the fast corner alone
 # (flow/hold.tcl), since with both corners loaded the fast corner's hold is not the one sign-off reads.
+# The design repair keeps the placement's margins of 20%: the tree stage's gate clones spread an enable
+# net over 105 um behind one AND4x1, which passed here with no margin and read 322 ps of slew at SS in
+# sign-off's extraction against the 320 ps limit (run release_04).
 proc repair_after_tree {} {
-  repair_design -max_wire_length $::max_wire_length
+  repair_design -max_wire_length $::max_wire_length -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
 }
 
