@@ -462,9 +462,10 @@ Timing
 
 Timing is signed off at SS, 0.63 V, 100 C for setup and hold, and at FF for
 hold, with 5% OCV derates (10% on the SRAM, which has only a typical view).
-The flow repairs hold at FF with a margin of 20 ps beyond the uncertainty,
-after the tree and again on the global routes, because detailed routing took up
-to 10 ps of hold slack from the repaired estimates. Each hold repair loads the
+The flow repairs hold at FF beyond the uncertainty, after the tree and again
+on the global routes, with the margins that the implementation section gives
+(17 ps for register inputs, 36 ps for SRAM inputs), because detailed routing
+takes part of the hold slack of the repaired estimates. Each hold repair loads the
 FF corner alone, since with both corners in one session the divided clocks
 carry part of the slow latency at FF, and it inserts the kit's delay cells
 (HB1xp67 to HB4xp67) rather than buffers. The routed design must keep at least
@@ -1009,7 +1010,15 @@ Placement aims at a density ten points above the logic band's utilization
 raises a target below its uniform floor (0.44 for this band) to that floor.
 Repair on the placed design splits every net of more than 20 loads and every
 wire longer than 150 um, and works to slew and capacitance margins of 20%, since
-the placement estimate does not see the detours of routing.
+the placement estimate does not see the detours of routing. The repair after
+the tree keeps those margins, since the gate clones stretch their enable nets
+after placement (in release_04 one such net, 105 um behind an AND4x1, read
+322.5 ps of slew at SS against the 320 ps limit). The ECO stage judges slew and
+capacitance on its own extraction and counts a pin within 10% of the limit as
+failing, since sign-off's extraction read that pin at least 0.8% higher than
+the ECO stage's did.
+Nets take names apart from their cells, since SPEF reads a net named after an
+instance as a pin of it; the ECO stage stops on a database that breaks this.
 
 SLVT cells are left to timing repair, and they may make up at most 28% of the
 cells. Every stage finds its objects by query (masters, name patterns, port
