@@ -2,16 +2,16 @@ name,figure,value
 sts,bench_cycles,390889
 sts,bench_feed_busy_pct,99.91
 sts,bench_tile_gap_cycles,0
-sts,cell_area_um2,8115.3
+sts,cell_area_um2,8120.14
 sts,core_area_um2,40646.7
 sts,die_area_um2,42512.9
 sts,excepted_endpoints,4604
 sts,exceptions,17
-sts,hold_slack_ns,0.016162
+sts,hold_slack_ns,0.015316
 sts,max_delays_ns,2
 sts,period_ns,1
-sts,power_mw,45.4584
-sts,setup_slack_ns,0.082671
+sts,power_mw,45.4473
+sts,setup_slack_ns,0.095653
 sts,synth_cells,44975
 sts,timed_endpoints,49016
-sts,wire_length_um,575864
+sts,wire_length_um,575299
