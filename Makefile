@@ -188,7 +188,11 @@ $(BUILD)/views/sts.lef: flow/views.tcl constraints/func.sdc constraints/top.sdc 
 	mkdir -p $(BUILD)/boundary
 	python3 scripts/boundary_timing.py --views $(BUILD)/views --out $(BUILD)/boundary | tee $(BUILD)/boundary/boundary.txt
 
-.PHONY: boundary boundary-case views-commit
+.PHONY: boundary boundary-case views-commit port-slack
+
+# worst slack of each interface's port paths in the last whole sign-off run (a report)
+port-slack:
+	python3 scripts/port_slack.py build/signoff/sts
 
 boundary: $(BUILD)/views/sts.lef
 	python3 scripts/boundary_timing.py --views $(BUILD)/views --out $(BUILD)/boundary

@@ -5,7 +5,7 @@ Worsted-STS integration notes
 ``core_clk`` at its south-west corner, divides it by 2 and 4 itself and
 forwards the divided clocks to its AXI and descriptor partners. The ports and
 their behaviour are defined in the interface manual, and the internals in the
-specification. Figures below come from run release_03 unless stated otherwise.
+specification. Figures below come from run release_05 unless stated otherwise.
 
 Hand-off views
 --------------
@@ -16,7 +16,7 @@ Liberty models at their boundary (``make boundary`` repeats that check alone).
 ``make views-commit`` copies the abstract, the Liberty models and the
 top-level constraints into ``views/``, and the sign-off run compares those
 copies with the views just built. The committed copies were written from the
-release_03 database.
+release_05 database.
 
 ============================ ==================================================================
 view                         contents
@@ -50,19 +50,19 @@ constraints file.
 ===================== ========= ========= =========
 figure, ps            SS        TT        FF
 ===================== ========= ========= =========
-mean ``core_clk``     231.6     189.8     168.7
+mean ``core_clk``     272.5     221.2     194.9
 arrival at registers
-mean ``ring_clk``     77.6      64.0      57.2
+mean ``ring_clk``     70.2      57.7      51.6
 arrival at registers
-``half_clk_out``      223.7     173.5     146.0
+``half_clk_out``      272.4     209.5     175.4
 from ``core_clk``
-``qtr_clk_out``       248.4     184.9     149.4
+``qtr_clk_out``       289.2     216.6     176.0
 from ``core_clk``
 ===================== ========= ========= =========
 
 The forwarded clock figures are the rising edge at the port with the early
-derate (views of release_03, ``make boundary``). The models leave out the
-clock port's driving cell, so the mean arrivals are 9 to 25 ps below those of
+derate (views of release_05, ``make boundary``). The models leave out the
+clock port's driving cell, so the mean arrivals are 4 to 21 ps below those of
 the block's own sign-off.
 
 Pins
@@ -103,17 +103,18 @@ clock-tree arcs give the block's insertion delay for balancing the partners.
 ======================== ============= ============= ==========
 tree                     SS, ps        FF, ps        limit, ps
 ======================== ============= ============= ==========
-``core_clk``             327.3         235.3         350
-``half_clk``             314.5         227.3         420
-``qtr_clk``              346.1         239.8         420
-``ring_clk``             102.0         66.8
-``half_clk_out``, port   310.3         197.9
-``qtr_clk_out``, port    330.8         200.0
+``core_clk``             326.6         234.9         350
+``half_clk``             312.7         225.7         420
+``qtr_clk``              344.2         238.3         420
+``ring_clk``             103.9         68.9
+``half_clk_out``, port   313.2         200.2
+``qtr_clk_out``, port    330.6         199.9
 ======================== ============= ============= ==========
 
 These are the latest arrivals with 5% OCV and the clock port driven by
 BUFx4_ASAP7_75t_R, from the flow's own clock report on the routed trees of
-run release_04 (its own extraction) in functional mode.
+run release_05 (its own extraction) in functional mode; the same report on
+sign-off's parasitics (``make clock-report``) gave the same figures.
 
 The NoC adapter must clock its AXI side from ``half_clk_out`` and the sensor
 receivers must clock their descriptor ports from ``qtr_clk_out``, each from
@@ -142,49 +143,50 @@ The check fails when a forwarded port is not reached by ``core_clk`` through
 the model, on a generated-clock fault, on a negative slack and on an
 interface without a timed path.
 
-The table gives the worst slack in ps of the views of release_03 next to the
-block's own port timing in the sign-off run of release_03 (flat layout,
-extracted parasitics, 5% OCV): for each interface, the worst slack of the
-paths from its input ports or to its output ports in the command's timing
-tables (``timing/func/SS``, ``TT`` and ``FF``, file ``sta.tsv``), reset
-inputs left out.
+The table gives the worst slack in ps of the views of release_05 next to the
+block's own port timing in the sign-off run of release_05 (``make signoff``,
+flat layout, extracted parasitics, 5% OCV): for each interface, the worst
+slack of the paths from its input ports or to its output ports in the
+command's timing tables (``timing/func/SS``, ``TT`` and ``FF``, file
+``sta.tsv``), reset inputs left out (``make port-slack``,
+``scripts/port_slack.py``).
 
 =========== =========== =============== =============== =============== ===============
 corner      interface   boundary setup  boundary hold   own setup       own hold
 =========== =========== =============== =============== =============== ===============
-SS          AXI in      346.5           120.8           309.5           99.4
-SS          AXI out     485.7           130.6           473.5           104.0
-SS          desc in     1255.6          122.0           1106.6          98.6
-SS          desc out    1558.7          122.2           1549.8          91.9
-SS          ISP in      128.5           112.1           67.1            75.0
-SS          ISP out     255.7           150.5           272.5           148.9
-SS          ring in     3766.5          86.4            3703.8          73.0
-SS          ring out    4454.9          138.2           4460.1          132.5
-TT          AXI in      573.0           70.3            546.9           53.6
-TT          AXI out     650.5           89.8            642.0           71.2
-TT          desc in     1496.5          69.4            1365.2          51.7
-TT          desc out    1647.6          90.4            1641.7          70.2
-TT          ISP in      263.7           73.4            218.5           44.9
-TT          ISP out     360.3           94.6            373.7           95.3
-TT          ring in     4078.9          51.9            4036.3          41.7
-TT          ring out    4538.1          88.5            4542.0          85.9
-FF          AXI in      696.0           43.1            680.7           28.7
-FF          AXI out     744.9           67.4            738.4           53.1
-FF          desc in     1628.3          37.4            1506.5          23.0
-FF          desc out    1692.6          74.8            1688.2          59.1
-FF          ISP in      336.3           49.7            299.5           24.9
-FF          ISP out     418.7           62.6            430.6           65.0
-FF          ring in     4253.9          35.1            4222.3          26.3
-FF          ring out    4584.8          60.4            4588.0          59.2
+SS          AXI in      284.6           101.9           199.2           89.8
+SS          AXI out     615.7           115.9           610.0           97.0
+SS          desc in     1364.1          106.9           1230.9          90.3
+SS          desc out    1545.9          159.5           1543.7          141.7
+SS          ISP in      155.5           115.4           95.7            75.3
+SS          ISP out     168.6           186.6           187.5           187.5
+SS          ring in     3927.4          67.6            3874.2          54.7
+SS          ring out    4332.9          141.0           4338.3          137.1
+TT          AXI in      541.5           54.2            472.3           43.7
+TT          AXI out     731.2           82.3            726.6           68.7
+TT          desc in     1559.3          59.7            1438.0          46.5
+TT          desc out    1634.1          117.9           1632.6          105.5
+TT          ISP in      281.0           75.3            235.3           43.2
+TT          ISP out     296.2           121.9           311.1           124.1
+TT          ring in     4177.9          41.0            4141.2          31.4
+TT          ring out    4463.0          90.6            4467.2          88.9
+FF          AXI in      688.8           28.1            628.5           18.2
+FF          AXI out     797.8           63.9            793.8           53.2
+FF          desc in     1670.9          31.5            1556.3          20.3
+FF          desc out    1676.6          95.0            1675.4          85.3
+FF          ISP in      350.6           47.0            313.1           19.6
+FF          ISP out     367.6           85.0            380.6           88.0
+FF          ring in     4318.4          26.9            4290.7          18.7
+FF          ring out    4534.8          61.9            4538.5          61.3
 =========== =========== =============== =============== =============== ===============
 
 The boundary figures are better than the block's own on every input (by up
-to 149 ps in setup on the descriptor inputs, 63 ps in setup on the others and
-37 ps in hold), because a model's setup and hold values are scalars that
+to 133 ps in setup on the descriptor inputs, 85 ps in setup on the others and
+40 ps in hold), because a model's setup and hold values are scalars that
 carry no derate, while the flat run derates the data and clock paths inside
 the block. The chip level must therefore keep margin on the inputs, in
-particular for hold at FF on the AXI and descriptor inputs. Outputs agree
-within about 30 ps.
+particular for hold at FF, where every interface's own input hold slack is
+18 to 20 ps. Outputs agree within about 20 ps.
 
 The check was seen to fail on a model of the typical corner whose
 ``qtr_clk_out`` arc had been removed (``make boundary-case``)::
@@ -314,7 +316,7 @@ VDD    5.8 mV, 0.83%   ``clkbuf_4_11_0_core_clk_regs`` (255.7, 80.2)
 VSS    4.5 mV, 0.64%   ``sram_tap_5_repeat`` (113.0, 108.0)
 ====== =============== ===============================================
 
-These are from the sign-off run of release_04, with ideal supplies on the M9
+These are from the sign-off run of release_05, with ideal supplies on the M9
 pin shapes and each SRAM counted at 1.5 mW. The block takes about 0.8% of the
 3% limit on VDD, so the chip grid has about 15.2 mV (2.2%) of it left above
 these pins on that rail unless the limit is shared out again.

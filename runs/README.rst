@@ -50,6 +50,7 @@ gates_02   clock tree      not read         not read  +15.0 (FF) not run   not r
 place_07   global route    not read         not read  not read   stopped   not routed not read
 gates_03   clock tree      not read         not read  not read   not run   not routed not read
 release_04 sign-off        +82.7 core_clk   0         +16.2 (FF) 0         0 (deck)   8,115 (55.0%)
+release_05 sign-off        +95.7 core_clk   0         +15.3 (FF) 0         0 (deck)   8,120 (55.0%)
 ========== =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from
@@ -89,3 +90,4 @@ Records
 - place_07.rst: the scheduler held in the west column, and global routing (place_07).
 - gates_03.rst: the core tree no longer delayed to a divided tree (gates_03).
 - release_04.rst: the release 1.2 build from an empty build folder and its sign-off run (release_04).
+- release_05.rst: release 1.2 from an empty build folder, signed off, with the electrical item of release_04 mended (release_05).
