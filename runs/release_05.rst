@@ -108,5 +108,8 @@ seeds, 1,103 hold-repair cells against at most 1,500, and the spare set
 The clock slew at TT rose from 51.8 to 58.7 ps of the 60 ps limit, at
 ``u_stitch.hold_address[6]``, one of 17 registers of ``clock_gate_62_clone_4``.
 The gate sits at the east end of its group (x 277.7 um, registers from
-252.5 to 279.4 um), 24 um from that register, in both runs; the routed wire of
-that net is what differs, and it was not compared in detail.
+252.5 to 279.4 um), 24 um from that register, in both runs. The net's routed
+wire differs: ``report_wire_length -detailed_route`` gives 79.6 um (6.6 on
+M2, 26.6 on M3, 1.6 on M4, 19.5 on M5, 22.0 on M6, 3.4 on M7) against 49.8 um
+in release_04 (4.9, 19.9, 0.3, 0.1 and 24.6 on M2 to M6). Why the router
+took that detour was not run down.
