@@ -3,8 +3,9 @@
 
 Reads the sign-off command's timing tables (timing/func/CORNER/sta.tsv) under the run folder given, and
 prints for each corner and interface the worst slack in ps of the paths from its input ports and of the
-paths to its output ports. Reset inputs are left out. A missing table, or an interface without a path
-in it, stops the report with an error.
+paths to its output ports. The interfaces and their port patterns are those of the boundary timing
+(scripts/boundary_timing.py), under which the reset inputs fall in none. A missing table, or an
+interface without a path in it, stops the report with an error.
 
     python3 scripts/port_slack.py build/signoff/sts
 """
@@ -13,14 +14,15 @@ import math
 import pathlib
 import sys
 
-INTERFACES = [('AXI', ['rd_axi_*', 'wr_axi_*']), ('desc', ['desc_*']), ('ISP', ['isp_*']),
-              ('ring', ['ring_in_*', 'ring_out_*'])]
-RESETS = {'rst_n', 'ring_rst_n'}
+from boundary_timing import INTERFACES
+
+# the boundary timing's Tcl patterns ('{rd_axi_* wr_axi_*}') as lists of globs
+PATTERNS = [(name, pattern.strip('{}').split()) for name, pattern, _ in INTERFACES]
 
 
 def interface(name):
-    for label, patterns in INTERFACES:
-        if name not in RESETS and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+    for label, patterns in PATTERNS:
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
             return label
     return None
 
@@ -58,7 +60,7 @@ def main():
         if not table.is_file():
             sys.exit(f'port slack FAIL: {table} is missing')
         worst = corner_slacks(table)
-        for label, _ in INTERFACES:
+        for label, _ in PATTERNS:
             for direction in ('in', 'out'):
                 setup = worst.get((label, direction, 'setup'))
                 hold = worst.get((label, direction, 'hold'))
