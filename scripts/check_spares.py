@@ -1,6 +1,9 @@
 """Holds the spare cells of a database to the mix of the flow settings and to their ties, clocks and places.
 
-Run under OpenROAD's Python: openroad -python scripts/check_spares.py DATABASE [REFERENCE]
+Run under OpenROAD's Python: openroad -python scripts/check_spares.py DATABASE [REFERENCE] [--used LIST]
+
+LIST names the spare cells that a metal-only change uses, one a line. Those must be used, and every
+other spare cell stays tied, clocked and open.
 """
 import collections
 import math
@@ -64,8 +67,26 @@ def reaches_core_clk(net):
     return False
 
 
+def drives_a_load(inst):
+    for iterm in signal_pins(inst):
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            net = iterm.getNet()
+            if any(other.getInst().getName() != inst.getName() for other in net.getITerms()) or net.getBTerms():
+                return True
+    return False
+
+
+# a used spare: placed, and its output drives a load
+def check_used(inst):
+    name = inst.getName()
+    if inst.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED"):
+        miss(f"{name} is not placed")
+    if not drives_a_load(inst):
+        miss(f"{name} is listed as used, and its output is open")
+
+
 # cells, ties, open outputs, clocks and dont_touch of one cluster
-def check_cluster(index, insts, mix):
+def check_cluster(index, insts, mix, used):
     masters = collections.Counter(inst.getMaster().getName() for inst in insts)
     if masters != mix:
         missing = mix - masters
@@ -75,6 +96,11 @@ def check_cluster(index, insts, mix):
     ties = {inst.getName() for inst in insts if is_tie(inst)}
     for inst in insts:
         name = inst.getName()
+        if name in used:
+            check_used(inst)
+            continue
+        if not is_tie(inst) and drives_a_load(inst):
+            miss(f"{name} is used, and the change does not list it")
         if inst.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED"):
             miss(f"{name} is not placed")
         if not inst.isDoNotTouch():
@@ -108,18 +134,27 @@ def centre(block, insts):
 
 
 def main():
-    block = load(sys.argv[1])
+    arguments = sys.argv[1:]
+    used = set()
+    if "--used" in arguments:
+        position = arguments.index("--used")
+        with open(arguments[position + 1]) as listing:
+            used = {line.strip() for line in listing if line.strip()}
+        if not used:
+            sys.exit(f"{arguments[position + 1]} lists no spare cell")
+        del arguments[position:position + 2]
+    block = load(arguments[0])
     mix, budget = settings("flow/settings.tcl")
     dbu = block.getDbUnitsPerMicron()
     clusters = spares(block)
     if not clusters:
-        sys.exit(f"{sys.argv[1]} holds no spare cells")
+        sys.exit(f"{arguments[0]} holds no spare cells")
     if len(clusters) > budget:
         miss(f"{len(clusters)} clusters, and the outline is sized for {budget}")
 
     # the same spare cells as the reference database
-    if len(sys.argv) > 2:
-        reference = {inst.getName(): inst.getMaster().getName() for insts in spares(load(sys.argv[2])).values()
+    if len(arguments) > 1:
+        reference = {inst.getName(): inst.getMaster().getName() for insts in spares(load(arguments[1])).values()
                      for inst in insts}
         present = {inst.getName(): inst.getMaster().getName() for insts in clusters.values() for inst in insts}
         lost = sorted(set(reference) - set(present))
@@ -127,7 +162,7 @@ def main():
         changed = sorted(name for name in set(reference) & set(present) if reference[name] != present[name])
         for label, names in (("lost", lost), ("added", added), ("resized", changed)):
             if names:
-                miss(f"{len(names)} spare cells {label} since {sys.argv[2]}, such as {names[0]}")
+                miss(f"{len(names)} spare cells {label} since {arguments[1]}, such as {names[0]}")
 
     # clusters
     centres = {}
@@ -135,7 +170,7 @@ def main():
     print(f"{'cluster':>7} {'x um':>7} {'y um':>7} {'cells':>5} {'area um2':>8}  clock net")
     for index in sorted(clusters):
         insts = clusters[index]
-        check_cluster(index, insts, mix)
+        check_cluster(index, insts, mix, used)
         centres[index] = centre(block, insts)
         cluster_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / dbu / dbu
         area += cluster_area
@@ -158,13 +193,18 @@ def main():
     if farthest[0] > REACH:
         miss(f"register {farthest[1]} lies {farthest[0]:.1f} um from the nearest cluster, over {REACH}")
 
-    print(f"spare cells {cells} in {len(clusters)} clusters, {area:.1f} um2; "
+    names = {inst.getName() for insts in clusters.values() for inst in insts}
+    for name in sorted(used - names):
+        miss(f"{name} is listed as used and is no spare cell")
+    logic = sum(1 for insts in clusters.values() for inst in insts if not is_tie(inst))
+    print(f"spare cells {cells} in {len(clusters)} clusters, {area:.1f} um2; {len(used)} of {logic} used, "
+          f"{logic - len(used)} left; "
           f"farthest register {farthest[0]:.1f} um from a cluster ({farthest[1]})")
     for text in misses:
         print(f"MISS {text}")
     if misses:
         sys.exit(f"{len(misses)} spare-cell rules missed")
-    print("spare cells complete, tied and kept")
+    print("spare cells complete, the used ones as listed, the others tied and kept")
 
 
 main()
