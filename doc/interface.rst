@@ -353,7 +353,7 @@ Global registers
 ======= ============ ==== =======================================================
 address name         type fields
 ======= ============ ==== =======================================================
-0x000   ID           RO   0x53545301
+0x000   ID           RO   0x53545302 (0x53545301 in releases 1.0 to 1.2)
 0x001   CTRL         RW   3:0 head enable; a disabled head's descriptors are still taken, but its tiles are not issued
 0x002   TILE_COST    RW   15:0 credit taken by a tile
 0x003   TIME         RO   time counter, ``qtr_clk`` cycles since reset
@@ -384,7 +384,7 @@ offset name          type fields
 0xB    DEADLINE      RW   deadline budget in ``qtr_clk`` cycles
 0xC    CREDIT_CFG    RW   15:0 ``CREDIT_INC``; 31:16 ``CREDIT_MAX``
 0xD    CREDIT        RO   15:0 current credit
-0xE    LINE_ERRORS   RC   15:0 unexpected line descriptors; any write clears it
+0xE    LINE_ERRORS   RC   15:0 line errors, stopping at 0xFFFF; 16 ``OVERFLOW``; any access clears both
 0xF    QUEUE         RO   3:0 stripes queued; 14:8 next stripe; 28:16 last line
 ====== ============= ==== ====================================================
 
@@ -394,6 +394,28 @@ descriptor of the last tile of the last frame that used it has been seen,
 and must hold its new value before line 0 of the next frame that uses it
 arrives. A tile takes its addresses at issue, so a write outside these rules
 changes only tiles issued after it.
+
+``LINE_ERRORS`` counts the head's line errors (see Line-done descriptors), at
+most one in each ``qtr_clk`` cycle, and stops at 0xFFFF. ``OVERFLOW`` is set in
+the cycle after a line error finds the count at 0xFFFF, and holds until the
+next access to the register. Any access, read or write, clears the count and
+``OVERFLOW`` whatever the write data, and a read returns the values that it
+clears. A line error in the cycle of the access starts the new count at 1, so
+software polls the register by reading alone and loses no error between two
+reads. A write response carries the written data, as for every register, so
+the count that a write clears is not seen.
+
+Changes in release 1.3
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 changes ``LINE_ERRORS`` and ``ID``, and nothing else at the ports
+or in the register map. In releases 1.0 to 1.2 only a write cleared
+``LINE_ERRORS``, a line error in the cycle of that write was lost, bit 16 read
+as zero and ``ID`` read 0x53545301. A saturated count could not be told from a
+count of 65,535, and the errors between a read and its clearing write were
+lost unseen. Software that reads and then writes the register, as for
+release 1.2, still works and loses the errors between the two accesses as
+before. From release 1.3 on it should read alone.
 
 Where requests meet
 -------------------
@@ -427,5 +449,12 @@ register read and write      One access at a time through the mailbox, so
 scheduler choice             Least slack among heads with credit, else least
                              slack; equal slack goes to the lower head.
 line-done, two heads         One descriptor a cycle; heads do not interact.
-LINE_ERRORS clear and count  A count in the cycle of the clearing write is lost.
+LINE_ERRORS access and count The access returns the count and ``OVERFLOW`` of
+                             its cycle and clears both. A line error in the
+                             same cycle starts the new count at 1 with
+                             ``OVERFLOW`` clear, also when it finds the count
+                             at 0xFFFF (release 1.3).
+LINE_ERRORS and ring reset   A read of ``LINE_ERRORS`` whose response a ring
+                             reset cuts has cleared the register, so its counts
+                             are lost.
 ============================ ==================================================

@@ -32,10 +32,15 @@ listed fields read as zero and are not stored, so the address registers hold
 no bits below 5 (input) or 9 (output). Every configuration register resets to
 zero.
 
-``LINE_ERRORS`` is a 16-bit counter for each head. It adds one in every cycle
-in which the scheduler's ``line_error`` bit for the head is high, and it stops
-at 0xFFFF. Any write to it clears it, whatever the data, and a count in the
-cycle of that write is lost.
+``LINE_ERRORS`` is a 16-bit counter for each head (``line_errors``) with an
+overflow flag (``line_overflow``), both cleared by ``qtr_rst``. The counter
+adds one in every cycle in which the scheduler's ``line_error`` bit for the
+head is high, and it stops at 0xFFFF. The flag is set in the cycle after a
+``line_error`` finds the counter at 0xFFFF. An access to the head's offset
+0xE, read or write, loads the counter and the flag into ``read_data`` (bits
+15:0 and 16) and clears both, whatever the write data. A ``line_error`` in the
+access cycle loads the counter with 1 instead and leaves the flag clear, also
+when it finds the counter at 0xFFFF.
 
 Ports
 ~~~~~
@@ -73,3 +78,12 @@ stripe_next     in  4x7       ``QUEUE`` bits 14:8
 line_last       in  4x13      ``QUEUE`` bits 28:16
 line_error      in  4         one count a cycle for ``LINE_ERRORS``
 =============== === ========= ======================================================
+
+Changes in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``line_overflow`` and clears ``LINE_ERRORS`` on any access.
+In releases 1.0 to 1.2 the clear term included ``write``, so only a write
+cleared the counter, a count in the cycle of that write was lost and bit 16
+read as zero. ``ID_VALUE`` is 0x53545302 from release 1.3 on, 0x53545301
+before.
