@@ -113,3 +113,303 @@ wire differs: ``report_wire_length -detailed_route`` gives 79.6 um (6.6 on
 M2, 26.6 on M3, 1.6 on M4, 19.5 on M5, 22.0 on M6, 3.4 on M7) against 49.8 um
 in release_04 (4.9, 19.9, 0.3, 0.1 and 24.6 on M2 to M6). Why the router
 took that detour was not run down.
+
+Worst paths
+-----------
+
+The tables below come from the path reports of the record run (``signoff
+run --record`` at 192f481, output in ``build/signoff_record``). The timing
+check writes them with ``report_checks -group_path_count 5`` on the final
+database and its extracted parasitics, ``timing/MODE/SS/setup.rpt`` and
+``timing/MODE/FF/hold.rpt`` for each mode. The ``make signoff`` and
+``--release`` runs wrote the same files byte for byte. The tables were
+printed by ``python3 scripts/worst_paths.py build/signoff_record``, which
+stops on a missing table, mode or corner, on a line that it cannot parse and
+on a clock of the timing session (``sta.tsv``) without a path group, and
+checks each table's worst slack against the session's. No timing was run
+again for them.
+
+A group is one of the timer's path groups. There is one for each capture
+clock, and ``path delay`` holds the paths that a ``set_max_delay`` bounds
+(the 2 ns bounds on the crossings between ring_clk and the core clocks and
+on the reset inputs). Each group shows its five worst endpoints with one path
+each, and slacks are given in ps from the reports' four decimals in ns. In
+the stage tables, each clock network is folded into the row of its sink,
+whose delay is the whole network's.
+
+The worst setup path at SS runs from ``isp_feed_ready`` into the feed's data
+registers. Its 400 ps input delay counts from the core_clk arrival at
+``u_stitch.word_data[117]``, the register nearest the clock's mean arrival,
+and it passes two cells of the hold repair (``hold12794`` and
+``hold12463``, 19.7 and 89.0 ps). In the shift mode every clock group has
+more than 3.8 ns of setup slack, so the worst path there is the same
+``path delay`` path as in the functional mode. The hold tables of the two
+modes are the same line for line. The worst hold path ends at an SRAM
+write-data pin, and the paths into the SRAMs rest on the SRAM's typical-only
+timing view, so their slacks are estimates.
+
+Setup at SS, func mode, the 5 worst endpoints of each path group:
+
+============ ================================================== =================================================== ==========
+group        start point                                        end point                                           slack (ps)
+============ ================================================== =================================================== ==========
+path delay   ``access_address[5]$_DFF_P_``                      ``access_read_data[20]$_DFF_P_/D``                      +611.2
+path delay   ``access_address[5]$_DFF_P_``                      ``access_read_data[7]$_DFF_P_/D``                       +631.3
+path delay   ``access_address[5]$_DFF_P_``                      ``access_read_data[6]$_DFF_P_/D``                       +642.7
+path delay   ``access_address[5]$_DFF_P_``                      ``access_read_data[14]$_DFF_P_/D``                      +643.3
+path delay   ``access_address[5]$_DFF_P_``                      ``access_read_data[5]$_DFF_P_/D``                       +660.2
+core_clk     ``isp_feed_ready``                                 ``isp_feed_data[94]$_DFF_P_/D``                          +95.7
+core_clk     ``isp_feed_ready``                                 ``isp_feed_data[31]$_DFF_P_/D``                          +96.1
+core_clk     ``isp_feed_ready``                                 ``isp_feed_data[85]$_DFF_P_/D``                          +96.9
+core_clk     ``isp_feed_ready``                                 ``u_feed.credit[2]$_SDFF_PP0_/D``                        +99.7
+core_clk     ``isp_feed_ready``                                 ``isp_feed_data[91]$_DFF_P_/D``                         +100.0
+half_clk     ``u_stitch.u_count_queue.entries[0][0]$_DFFE_PP_`` ``u_stitch.u_done_queue.entries[1][0]$_DFFE_PP_/D``     +138.3
+half_clk     ``u_stitch.u_count_queue.entries[0][0]$_DFFE_PP_`` ``u_stitch.u_done_queue.entries[1][1]$_DFFE_PP_/D``     +140.2
+half_clk     ``u_stitch.u_count_queue.entries[0][0]$_DFFE_PP_`` ``u_stitch.u_done_queue.entries[2][1]$_DFFE_PP_/D``     +154.2
+half_clk     ``u_stitch.u_count_queue.entries[0][0]$_DFFE_PP_`` ``u_stitch.u_done_queue.entries[2][0]$_DFFE_PP_/D``     +155.2
+half_clk     ``u_stitch.u_count_queue.entries[0][0]$_DFFE_PP_`` ``u_stitch.u_done_queue.entries[0][0]$_DFFE_PP_/D``     +155.4
+half_clk_out ``u_stitch.address_prefix$_SDFFE_PP0P_``           ``wr_axi_awaddr[8]``                                    +610.0
+half_clk_out ``wr_axi_wdata[107]$_DFF_P_``                      ``wr_axi_wdata[107]``                                   +612.8
+half_clk_out ``wr_axi_awaddr[17]$_DFF_P_``                      ``wr_axi_awaddr[17]``                                   +615.2
+half_clk_out ``wr_axi_awaddr[12]$_DFF_P_``                      ``wr_axi_awaddr[12]``                                   +619.2
+half_clk_out ``u_stitch.address_prefix$_SDFFE_PP0P_``           ``wr_axi_awaddr[5]``                                    +619.5
+qtr_clk      ``u_stitch.u_tile_queue.read_ptr[0]$_SDFFE_PP0P_`` ``clock_gate_41/ENA``                                   +297.1
+qtr_clk      ``u_stitch.u_tile_queue.read_ptr[0]$_SDFFE_PP0P_`` ``clock_gate_41_clone_1/ENA``                           +298.1
+qtr_clk      ``u_stitch.u_tile_queue.read_ptr[0]$_SDFFE_PP0P_`` ``clock_gate_41_clone_2/ENA``                           +298.6
+qtr_clk      ``u_stitch.u_tile_queue.read_ptr[0]$_SDFFE_PP0P_`` ``clock_gate_41_clone_3/ENA``                           +300.5
+qtr_clk      ``u_stitch.u_tile_queue.read_ptr[0]$_SDFFE_PP0P_`` ``clock_gate_42/ENA``                                   +313.3
+qtr_clk_out  ``desc_in_ready$_SDFF_PP0_``                       ``desc_in_ready``                                      +1543.7
+qtr_clk_out  ``desc_out_data[30]$_DFF_P_``                      ``desc_out_data[30]``                                  +1545.0
+qtr_clk_out  ``desc_out_data[31]$_DFF_P_``                      ``desc_out_data[31]``                                  +1545.7
+qtr_clk_out  ``desc_out_data[35]$_DFF_P_``                      ``desc_out_data[35]``                                  +1551.9
+qtr_clk_out  ``desc_out_data[14]$_DFF_P_``                      ``desc_out_data[14]``                                  +1554.2
+ring_clk     ``ring_in_flit[49]``                               ``access_write_data[18]$_DFF_P_/D``                    +3874.2
+ring_clk     ``ring_in_flit[49]``                               ``access_write_data[23]$_DFF_P_/D``                    +3875.0
+ring_clk     ``ring_in_flit[49]``                               ``access_write_data[30]$_DFF_P_/D``                    +3877.0
+ring_clk     ``ring_in_flit[49]``                               ``access_write_data[20]$_DFF_P_/D``                    +3877.8
+ring_clk     ``ring_in_flit[49]``                               ``access_write_data[7]$_DFF_P_/D``                     +3879.2
+============ ================================================== =================================================== ==========
+
+Stages of the worst setup path at SS in the func mode (core_clk, +95.7 ps):
+
+=================================================================== =================== ==== ========== =========
+point                                                               cell                edge delay (ps) time (ps)
+=================================================================== =================== ==== ========== =========
+clock core_clk (rise edge)                                                                          0.0       0.0
+clock source latency                                                                                0.0       0.0
+``u_stitch.word_data[117]$_DFF_P_/CLK`` (clock network of 11 cells) SDFHx1_ASAP7_75t_R  rise      303.5     303.5
+input external delay                                                                    rise      400.0     703.5
+``isp_feed_ready``                                                  in                  rise        6.3     709.8
+``hold12794/Y``                                                     BUFx3_ASAP7_75t_SL  rise       19.7     729.5
+``_43193_/Y``                                                       BUFx3_ASAP7_75t_L   rise       37.6     767.1
+``place9393/Y``                                                     BUFx4f_ASAP7_75t_SL rise       47.1     814.1
+``_45233_/Y``                                                       NOR2x1_ASAP7_75t_SL fall       18.8     832.9
+``place7930/Y``                                                     BUFx3_ASAP7_75t_SL  fall       35.8     868.7
+``_45235_/Y``                                                       OR2x4_ASAP7_75t_SL  fall       50.0     918.8
+``_73031_/Y``                                                       OA33x2_ASAP7_75t_R  fall       77.8     996.5
+``hold12463/Y``                                                     HB3xp67_ASAP7_75t_R fall       89.0    1085.5
+``_73032_/Y``                                                       OAI21x1_ASAP7_75t_R rise       17.1    1102.6
+``isp_feed_data[94]$_DFF_P_/D``                                     SDFHx1_ASAP7_75t_R  rise        0.0    1102.7
+data arrival time                                                                                          1102.7
+clock core_clk (rise edge)                                                                       1000.0    1000.0
+clock source latency                                                                                0.0    1000.0
+``isp_feed_data[94]$_DFF_P_/CLK`` (clock network of 11 cells)       SDFHx1_ASAP7_75t_R  rise      269.4    1269.4
+clock uncertainty                                                                                 -30.0    1239.4
+clock reconvergence pessimism                                                                       0.0    1239.4
+library setup time                                                                                -41.0    1198.3
+data required time                                                                                         1198.3
+slack                                                                                                       +95.7
+=================================================================== =================== ==== ========== =========
+
+Setup at SS, shift mode, the 5 worst endpoints of each path group:
+
+============ ======================================== ========================================= ==========
+group        start point                              end point                                 slack (ps)
+============ ======================================== ========================================= ==========
+path delay   ``access_address[5]$_DFF_P_``            ``access_read_data[20]$_DFF_P_/D``            +611.2
+path delay   ``access_address[5]$_DFF_P_``            ``access_read_data[7]$_DFF_P_/D``             +631.3
+path delay   ``access_address[5]$_DFF_P_``            ``access_read_data[6]$_DFF_P_/D``             +642.7
+path delay   ``access_address[5]$_DFF_P_``            ``access_read_data[14]$_DFF_P_/D``            +643.3
+path delay   ``access_address[5]$_DFF_P_``            ``access_read_data[5]$_DFF_P_/D``             +660.2
+core_clk     ``isp_feed_ready``                       ``isp_feed_data[94]$_DFF_P_/D``              +6225.7
+core_clk     ``isp_feed_ready``                       ``isp_feed_data[31]$_DFF_P_/D``              +6226.1
+core_clk     ``isp_feed_ready``                       ``isp_feed_data[85]$_DFF_P_/D``              +6226.9
+core_clk     ``isp_feed_ready``                       ``u_feed.credit[2]$_SDFF_PP0_/D``            +6229.7
+core_clk     ``isp_feed_ready``                       ``isp_feed_data[91]$_DFF_P_/D``              +6230.0
+half_clk     ``rd_axi_rvalid``                        ``u_fetch.tile_error$_SDFFE_PP0P_/D``        +5859.2
+half_clk     ``rd_axi_rvalid``                        ``u_fetch.done_push$_SDFF_PP0_/D``           +5935.8
+half_clk     ``rd_axi_rvalid``                        ``u_fetch.receive_row[6]$_SDFFE_PP0P_/D``    +5942.2
+half_clk     ``wr_axi_wready``                        ``wr_axi_wdata[223]$_DFF_P_/D``              +5942.4
+half_clk     ``wr_axi_wready``                        ``wr_axi_wdata[218]$_DFF_P_/D``              +5949.7
+half_clk_out ``u_stitch.address_prefix$_SDFFE_PP0P_`` ``wr_axi_awaddr[8]``                         +6270.0
+half_clk_out ``wr_axi_wdata[107]$_DFF_P_``            ``wr_axi_wdata[107]``                        +6272.8
+half_clk_out ``wr_axi_awaddr[17]$_DFF_P_``            ``wr_axi_awaddr[17]``                        +6275.2
+half_clk_out ``wr_axi_awaddr[12]$_DFF_P_``            ``wr_axi_awaddr[12]``                        +6279.2
+half_clk_out ``u_stitch.address_prefix$_SDFFE_PP0P_`` ``wr_axi_awaddr[5]``                         +6279.5
+qtr_clk      ``desc_out_ready``                       ``desc_out_data[14]$_DFF_P_/D``              +6050.9
+qtr_clk      ``desc_out_ready``                       ``desc_out_data[12]$_DFF_P_/D``              +6051.8
+qtr_clk      ``desc_out_ready``                       ``desc_out_data[19]$_DFF_P_/D``              +6055.7
+qtr_clk      ``desc_out_ready``                       ``desc_out_data[8]$_DFF_P_/D``               +6056.7
+qtr_clk      ``desc_out_ready``                       ``desc_out_data[24]$_DFF_P_/D``              +6057.6
+qtr_clk_out  ``desc_in_ready$_SDFF_PP0_``             ``desc_in_ready``                            +6363.7
+qtr_clk_out  ``desc_out_data[30]$_DFF_P_``            ``desc_out_data[30]``                        +6365.0
+qtr_clk_out  ``desc_out_data[31]$_DFF_P_``            ``desc_out_data[31]``                        +6365.7
+qtr_clk_out  ``desc_out_data[35]$_DFF_P_``            ``desc_out_data[35]``                        +6371.9
+qtr_clk_out  ``desc_out_data[14]$_DFF_P_``            ``desc_out_data[14]``                        +6374.2
+ring_clk     ``ring_in_flit[49]``                     ``access_write_data[18]$_DFF_P_/D``          +3874.2
+ring_clk     ``ring_in_flit[49]``                     ``access_write_data[23]$_DFF_P_/D``          +3875.0
+ring_clk     ``ring_in_flit[49]``                     ``access_write_data[30]$_DFF_P_/D``          +3877.0
+ring_clk     ``ring_in_flit[49]``                     ``access_write_data[20]$_DFF_P_/D``          +3877.8
+ring_clk     ``ring_in_flit[49]``                     ``access_write_data[7]$_DFF_P_/D``           +3879.2
+============ ======================================== ========================================= ==========
+
+Stages of the worst setup path at SS in the shift mode (path delay, +611.2 ps):
+
+================================== =================== ==== ========== =========
+point                              cell                edge delay (ps) time (ps)
+================================== =================== ==== ========== =========
+``access_address[5]$_DFF_P_/CLK``  SDFHx1_ASAP7_75t_R  rise        0.0       0.0
+``access_address[5]$_DFF_P_/QN``   SDFHx1_ASAP7_75t_R  rise       85.8      85.8
+``place9361/Y``                    BUFx2_ASAP7_75t_L   rise       55.2     141.0
+``place9360/Y``                    BUFx5_ASAP7_75t_L   rise       63.9     204.9
+``_53076_/Y``                      INVx1_ASAP7_75t_R   fall      119.9     324.8
+``_64371_/Y``                      NAND2x1_ASAP7_75t_R rise      143.3     468.1
+``place7370/Y``                    BUFx2_ASAP7_75t_L   rise       91.5     559.5
+``place7369/Y``                    BUFx2_ASAP7_75t_L   rise      100.7     660.2
+``place7368/Y``                    BUFx2_ASAP7_75t_L   rise       81.7     741.9
+``place7367/Y``                    BUFx2_ASAP7_75t_L   rise       86.1     828.0
+``_64847_/Y``                      OA222x2_ASAP7_75t_R rise       85.5     913.5
+``_64848_/Y``                      OA21x2_ASAP7_75t_R  rise       54.2     967.7
+``_64849_/Y``                      OA222x2_ASAP7_75t_R rise       63.5    1031.2
+``_64853_/Y``                      OA211x2_ASAP7_75t_R rise       41.4    1072.6
+``_64863_/Y``                      AND4x1_ASAP7_75t_L  rise      104.9    1177.5
+``_64865_/Y``                      OA21x2_ASAP7_75t_R  rise       76.9    1254.4
+``place5689/Y``                    BUFx3_ASAP7_75t_L   rise       47.7    1302.1
+``_64866_/Y``                      AOI21x1_ASAP7_75t_R fall       58.1    1360.1
+``access_read_data[20]$_DFF_P_/D`` SDFHx1_ASAP7_75t_R  fall        0.3    1360.4
+data arrival time                                                         1360.4
+max_delay                                                       2000.0    2000.0
+library setup time                                               -28.4    1971.6
+data required time                                                        1971.6
+slack                                                                     +611.2
+================================== =================== ==== ========== =========
+
+Hold at FF, func mode, the 5 worst endpoints of each path group:
+
+============ ================================================== ==================================================== ==========
+group        start point                                        end point                                            slack (ps)
+============ ================================================== ==================================================== ==========
+core_clk     ``u_stitch.hold_data[44]$_DFF_P_``                 ``u_stitch.u_stage0.u_macro/wd_in[44]``                   +15.3
+core_clk     ``u_feed.hold_data[0][54]$_DFF_P_``                ``u_feed.u_overlap2.u_macro/wd_in[54]``                   +17.0
+core_clk     ``u_linebank.bank_word[2][100]$_DFF_P_``           ``u_linebank.bank_word[2][98]$_DFF_P_/SI``                +17.1
+core_clk     ``u_stitch.row_address[22]$_DFF_P_``               ``u_stitch.stepped_address[22]$_DFF_P_/D``                +17.2
+core_clk     ``u_feed.token_kind[0][18]$_DFF_P_``               ``u_feed.token_hold[0][6]$_SDFF_PP0_/SI``                 +17.3
+half_clk     ``beat_data[34]$_DFF_P_``                          ``beat_data[18]$_DFF_P_/SI``                              +17.6
+half_clk     ``rd_axi_rdata[119]``                              ``beat_data[119]$_DFF_P_/D``                              +18.2
+half_clk     ``u_stitch.skid_data[0][223]$_DFF_P_``             ``u_stitch.skid_data[1][222]$_DFF_P_/SI``                 +18.4
+half_clk     ``u_stitch.skid_data[0][134]$_DFF_P_``             ``u_stitch.skid_data[1][134]$_DFF_P_/SI``                 +18.5
+half_clk     ``u_stitch.skid_data[0][47]$_DFF_P_``              ``u_stitch.skid_data[0][49]$_DFF_P_/SI``                  +18.6
+half_clk_out ``wr_axi_wdata[226]$_DFF_P_``                      ``wr_axi_wdata[226]``                                     +53.2
+half_clk_out ``wr_axi_wdata[222]$_DFF_P_``                      ``wr_axi_wdata[222]``                                     +54.8
+half_clk_out ``wr_axi_wdata[69]$_DFF_P_``                       ``wr_axi_wdata[69]``                                      +54.9
+half_clk_out ``wr_axi_wdata[241]$_DFF_P_``                      ``wr_axi_wdata[241]``                                     +55.6
+half_clk_out ``wr_axi_wdata[73]$_DFF_P_``                       ``wr_axi_wdata[73]``                                      +55.9
+qtr_clk      ``u_stitch.u_tile_queue.entries[3][38]$_DFF_P_``   ``u_stitch.u_tile_queue.entries[2][115]$_DFF_P_/SI``      +17.3
+qtr_clk      ``u_stitch.u_tile_queue.entries[1][32]$_DFF_P_``   ``u_stitch.u_tile_queue.entries[3][36]$_DFF_P_/SI``       +17.5
+qtr_clk      ``u_sched.entry_deadline[0][184]$_DFF_P_``         ``u_sched.entry_deadline[0][152]$_DFF_P_/SI``             +17.8
+qtr_clk      ``u_sched.entry_deadline[0][120]$_DFF_P_``         ``u_sched.entry_deadline[0][146]$_DFF_P_/SI``             +17.9
+qtr_clk      ``tile_desc[64]$_DFF_P_``                          ``u_fetch.u_tile_queue.entries[0][18]$_DFF_P_/D``         +17.9
+qtr_clk_out  ``desc_out_data[5]$_DFF_P_``                       ``desc_out_data[5]``                                      +85.3
+qtr_clk_out  ``desc_out_data[60]$_DFF_P_``                      ``desc_out_data[60]``                                     +87.6
+qtr_clk_out  ``desc_out_data[62]$_DFF_P_``                      ``desc_out_data[62]``                                     +88.1
+qtr_clk_out  ``desc_out_data[9]$_DFF_P_``                       ``desc_out_data[9]``                                      +88.2
+qtr_clk_out  ``desc_out_data[46]$_DFF_P_``                      ``desc_out_data[46]``                                     +88.5
+ring_clk     ``ring_in_flit[47]``                               ``ring_out_flit[47]$_DFF_P_/D``                           +18.7
+ring_clk     ``ring_in_flit[44]``                               ``ring_out_flit[44]$_DFF_P_/D``                           +18.8
+ring_clk     ``u_ring_node.u_handshake_sync.stage1[1]$_DFF_P_`` ``u_ring_node.ack_seen$_DFF_P_/D``                        +18.9
+ring_clk     ``ring_in_valid``                                  ``ring_out_flit[52]$_SDFF_PN1_/D``                        +19.2
+ring_clk     ``ring_out_flit[7]$_DFF_P_``                       ``ring_out_flit[37]$_DFF_P_/SI``                          +20.2
+============ ================================================== ==================================================== ==========
+
+Stages of the worst hold path at FF in the func mode (core_clk, +15.3 ps):
+
+================================================================= ================== ==== ========== =========
+point                                                             cell               edge delay (ps) time (ps)
+================================================================= ================== ==== ========== =========
+clock core_clk (rise edge)                                                                       0.0       0.0
+clock source latency                                                                             0.0       0.0
+``u_stitch.hold_data[44]$_DFF_P_/CLK`` (clock network of 8 cells) SDFHx1_ASAP7_75t_R rise      173.9     173.9
+``u_stitch.hold_data[44]$_DFF_P_/QN``                             SDFHx1_ASAP7_75t_R fall       62.5     236.4
+``_55049_/Y``                                                     NOR2x1_ASAP7_75t_R rise       12.1     248.6
+``_55050_/Y``                                                     AO21x1_ASAP7_75t_R rise       24.8     273.4
+``u_stitch.u_stage0.u_macro/wd_in[44]``                           fakeram_256x128    rise        1.3     274.7
+data arrival time                                                                                        274.7
+clock core_clk (rise edge)                                                                       0.0       0.0
+clock source latency                                                                             0.0       0.0
+``u_stitch.u_stage0.u_macro/clk`` (clock network of 9 cells)      fakeram_256x128    rise      208.9     208.9
+clock uncertainty                                                                               10.0     218.9
+clock reconvergence pessimism                                                                   -9.5     209.4
+library hold time                                                                               50.0     259.4
+data required time                                                                                       259.4
+slack                                                                                                    +15.3
+================================================================= ================== ==== ========== =========
+
+Hold at FF, shift mode, the 5 worst endpoints of each path group:
+
+============ ================================================== ==================================================== ==========
+group        start point                                        end point                                            slack (ps)
+============ ================================================== ==================================================== ==========
+core_clk     ``u_stitch.hold_data[44]$_DFF_P_``                 ``u_stitch.u_stage0.u_macro/wd_in[44]``                   +15.3
+core_clk     ``u_feed.hold_data[0][54]$_DFF_P_``                ``u_feed.u_overlap2.u_macro/wd_in[54]``                   +17.0
+core_clk     ``u_linebank.bank_word[2][100]$_DFF_P_``           ``u_linebank.bank_word[2][98]$_DFF_P_/SI``                +17.1
+core_clk     ``u_stitch.row_address[22]$_DFF_P_``               ``u_stitch.stepped_address[22]$_DFF_P_/D``                +17.2
+core_clk     ``u_feed.token_kind[0][18]$_DFF_P_``               ``u_feed.token_hold[0][6]$_SDFF_PP0_/SI``                 +17.3
+half_clk     ``beat_data[34]$_DFF_P_``                          ``beat_data[18]$_DFF_P_/SI``                              +17.6
+half_clk     ``rd_axi_rdata[119]``                              ``beat_data[119]$_DFF_P_/D``                              +18.2
+half_clk     ``u_stitch.skid_data[0][223]$_DFF_P_``             ``u_stitch.skid_data[1][222]$_DFF_P_/SI``                 +18.4
+half_clk     ``u_stitch.skid_data[0][134]$_DFF_P_``             ``u_stitch.skid_data[1][134]$_DFF_P_/SI``                 +18.5
+half_clk     ``u_stitch.skid_data[0][47]$_DFF_P_``              ``u_stitch.skid_data[0][49]$_DFF_P_/SI``                  +18.6
+half_clk_out ``wr_axi_wdata[226]$_DFF_P_``                      ``wr_axi_wdata[226]``                                     +53.2
+half_clk_out ``wr_axi_wdata[222]$_DFF_P_``                      ``wr_axi_wdata[222]``                                     +54.8
+half_clk_out ``wr_axi_wdata[69]$_DFF_P_``                       ``wr_axi_wdata[69]``                                      +54.9
+half_clk_out ``wr_axi_wdata[241]$_DFF_P_``                      ``wr_axi_wdata[241]``                                     +55.6
+half_clk_out ``wr_axi_wdata[73]$_DFF_P_``                       ``wr_axi_wdata[73]``                                      +55.9
+qtr_clk      ``u_stitch.u_tile_queue.entries[3][38]$_DFF_P_``   ``u_stitch.u_tile_queue.entries[2][115]$_DFF_P_/SI``      +17.3
+qtr_clk      ``u_stitch.u_tile_queue.entries[1][32]$_DFF_P_``   ``u_stitch.u_tile_queue.entries[3][36]$_DFF_P_/SI``       +17.5
+qtr_clk      ``u_sched.entry_deadline[0][184]$_DFF_P_``         ``u_sched.entry_deadline[0][152]$_DFF_P_/SI``             +17.8
+qtr_clk      ``u_sched.entry_deadline[0][120]$_DFF_P_``         ``u_sched.entry_deadline[0][146]$_DFF_P_/SI``             +17.9
+qtr_clk      ``tile_desc[64]$_DFF_P_``                          ``u_fetch.u_tile_queue.entries[0][18]$_DFF_P_/D``         +17.9
+qtr_clk_out  ``desc_out_data[5]$_DFF_P_``                       ``desc_out_data[5]``                                      +85.3
+qtr_clk_out  ``desc_out_data[60]$_DFF_P_``                      ``desc_out_data[60]``                                     +87.6
+qtr_clk_out  ``desc_out_data[62]$_DFF_P_``                      ``desc_out_data[62]``                                     +88.1
+qtr_clk_out  ``desc_out_data[9]$_DFF_P_``                       ``desc_out_data[9]``                                      +88.2
+qtr_clk_out  ``desc_out_data[46]$_DFF_P_``                      ``desc_out_data[46]``                                     +88.5
+ring_clk     ``ring_in_flit[47]``                               ``ring_out_flit[47]$_DFF_P_/D``                           +18.7
+ring_clk     ``ring_in_flit[44]``                               ``ring_out_flit[44]$_DFF_P_/D``                           +18.8
+ring_clk     ``u_ring_node.u_handshake_sync.stage1[1]$_DFF_P_`` ``u_ring_node.ack_seen$_DFF_P_/D``                        +18.9
+ring_clk     ``ring_in_valid``                                  ``ring_out_flit[52]$_SDFF_PN1_/D``                        +19.2
+ring_clk     ``ring_out_flit[7]$_DFF_P_``                       ``ring_out_flit[37]$_DFF_P_/SI``                          +20.2
+============ ================================================== ==================================================== ==========
+
+Stages of the worst hold path at FF in the shift mode (core_clk, +15.3 ps):
+
+================================================================= ================== ==== ========== =========
+point                                                             cell               edge delay (ps) time (ps)
+================================================================= ================== ==== ========== =========
+clock core_clk (rise edge)                                                                       0.0       0.0
+clock source latency                                                                             0.0       0.0
+``u_stitch.hold_data[44]$_DFF_P_/CLK`` (clock network of 8 cells) SDFHx1_ASAP7_75t_R rise      173.9     173.9
+``u_stitch.hold_data[44]$_DFF_P_/QN``                             SDFHx1_ASAP7_75t_R fall       62.5     236.4
+``_55049_/Y``                                                     NOR2x1_ASAP7_75t_R rise       12.1     248.6
+``_55050_/Y``                                                     AO21x1_ASAP7_75t_R rise       24.8     273.4
+``u_stitch.u_stage0.u_macro/wd_in[44]``                           fakeram_256x128    rise        1.3     274.7
+data arrival time                                                                                        274.7
+clock core_clk (rise edge)                                                                       0.0       0.0
+clock source latency                                                                             0.0       0.0
+``u_stitch.u_stage0.u_macro/clk`` (clock network of 9 cells)      fakeram_256x128    rise      208.9     208.9
+clock uncertainty                                                                               10.0     218.9
+clock reconvergence pessimism                                                                   -9.5     209.4
+library hold time                                                                               50.0     259.4
+data required time                                                                                       259.4
+slack                                                                                                    +15.3
+================================================================= ================== ==== ========== =========
