@@ -953,7 +953,12 @@ The spare flops are added after the chains are stitched and stand outside
 them. Their SE, SI and D are tied low, so they hold 0 in both modes, and the
 scan checks accept a flop outside the chains only if it is a spare flop tied
 in this way. A metal-only change that makes a spare flop a functional register
-leaves it outside the chains, and its register is then not tested by scan.
+clocks it from a leaf net of its clock's tree and stitches it into the chain
+of that leaf, so that the block stays full scan. The used spare takes the scan
+enable of the nearest flop on the leaf and that flop's output as its scan
+input, and its output goes to the scan input that the flop drove before. The
+chain grows by one flop and keeps its clock, ports and gate, and the hop into
+the used spare and the hop out of it lie between flops of one leaf.
 
 Implementation
 --------------

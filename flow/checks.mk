@@ -4,6 +4,9 @@ CHECK_STAGE ?= final
 SCAN_STAGE ?= $(CHECK_STAGE)
 CLOCK_STAGE ?= $(CHECK_STAGE)
 SLVT_STAGE ?= final
+SIGNOFF_OUT ?= build/signoff/sts
+SPARES_REFERENCE ?= $(BUILD)/place.odb
+SPARES_USED ?=
 CHECK_OPENROAD := openroad -no_init -exit
 
 # runs a check on a known bad input, and fails unless the check fails with the expected fault
@@ -54,7 +57,7 @@ hold-cells: $(BUILD)/final.odb
 # every bench test from random register values, 24 seeds, with the bench that the sign-off run built
 random-start:
 	@mkdir -p $(CHECKS)
-	scripts/random_start.sh build/signoff/sts/bench/obj/bench $(CHECKS)/random_start > $(CHECKS)/random_start.txt 2>&1; \
+	scripts/random_start.sh $(SIGNOFF_OUT)/bench/obj/bench $(CHECKS)/random_start > $(CHECKS)/random_start.txt 2>&1; \
 	  status=$$?; tail -5 $(CHECKS)/random_start.txt; exit $$status
 
 # each check must fail on a bad input
@@ -89,10 +92,11 @@ hold-cells-case: $(BUILD)/final.odb
 	@mkdir -p $(CHECKS)/cases
 	$(call expect_failure,HOLD_CELL_LIMIT=0 openroad -python -no_init scripts/hold_cells.py $<,$(CHECKS)/cases/hold_cells_tight.txt,FAIL hold-repair cells)
 
-# spare cells of the final database against those placed
-check-spares: $(BUILD)/final.odb $(BUILD)/place.odb
+# spare cells of the final database against those placed, and those that a metal-only change uses
+check-spares: $(BUILD)/final.odb $(SPARES_REFERENCE)
 	@mkdir -p $(CHECKS)
-	openroad -python scripts/check_spares.py $< $(BUILD)/place.odb > $(CHECKS)/check_spares.txt 2>&1; \
+	openroad -python scripts/check_spares.py $< $(SPARES_REFERENCE) $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	  > $(CHECKS)/check_spares.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/check_spares.txt; exit $$status
 
 # the check must fail on a spare set with a lost inverter, an unclocked flop and a used output
@@ -103,3 +107,9 @@ check-spares-case: $(BUILD)/final.odb $(BUILD)/place.odb
 	$(call expect_failure,openroad -python scripts/check_spares.py $(CHECKS)/cases/spares_bad.odb $(BUILD)/place.odb,$(CHECKS)/cases/spares_bad.txt,is not on the core_clk tree)
 	grep -q 'spare cells lost since' $(CHECKS)/cases/spares_bad.txt
 	grep -q 'is not open' $(CHECKS)/cases/spares_bad.txt
+
+# on a metal-only change, the check must fail on a used spare that the change's list leaves out
+check-spares-used-case: $(BUILD)/final.odb $(SPARES_REFERENCE) $(SPARES_USED)
+	@mkdir -p $(CHECKS)/cases
+	tail -n +2 $(SPARES_USED) > $(CHECKS)/cases/spares_short.txt
+	$(call expect_failure,openroad -python scripts/check_spares.py $< $(SPARES_REFERENCE) --used $(CHECKS)/cases/spares_short.txt,$(CHECKS)/cases/spares_short_check.txt,and the change does not list it)

@@ -38,7 +38,11 @@ proc base_inst {name master} {
   return $inst
 }
 
+# the centre of a cell, or a point given in database units
 proc centre {inst} {
+  if {[llength $inst] == 2} {
+    return $inst
+  }
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -143,7 +147,6 @@ set east [lindex $keep_roots 0]
 
 set e_head_space [nor2 e_head_space $east $not_e $not_head_space]
 set not_access_e [gate not_access_e NAND2x1 $east [list A $e_head_space B $access]]
-set not_access_e_west [gate not_access_e_west BUFx2 $east [list A $not_access_e]]
 
 # Count clears. Each head's clear was its write decode and offset 0xE. The keep term of the count,
 # (A1 | A2) & !qtr_rst, now takes the access decode without write on A1 and the head's own decode on A2,
@@ -172,11 +175,13 @@ rewire $bit1_buffer A $id_bit1
 # Per head, west end beside the counts: keep and !keep of the count, line_error (one polarity or the
 # other), the saturation term, the head decode and bit 0's D net.
 set not_reset [base_net net8238 BUFx2_ASAP7_75t_L]
+# The keep nets run 120 um from the east end with 16 loads each, and a branch to a spare cluster broke the
+# slew limit at SS, so the cones below take the count's !keep from its inverter at the west end instead.
 set heads {
-  0 {keep net5715 not_keep _41962_ not_error _11619_ all_ones {_35124_ not} decode net7359}
-  1 {keep net5776 not_keep _41948_ error _35552_ all_ones {_35550_ _35551_} decode net7362}
-  2 {keep net5762 not_keep _36315_ not_error net8241 all_ones {_36283_ not} decode net7779}
-  3 {keep net5753 not_keep _36784_ not_error net12624 error _36752_ all_ones {_36747_ _36750_} decode net7782}
+  0 {not_keep _41962_ not_error _11619_ all_ones {_35124_ not} decode net7359}
+  1 {not_keep _41948_ error _35552_ all_ones {_35550_ _35551_} decode net7362}
+  2 {not_keep _36315_ not_error net8241 all_ones {_36283_ not} decode net7779}
+  3 {not_keep _36784_ not_error net12624 error _36752_ all_ones {_36747_ _36750_} decode net7782}
 }
 set flags {}
 set selects {}
@@ -185,10 +190,9 @@ dict for {head terms} $heads {
   if {$count_0 eq "NULL"} {
     utl::error FLW 76 "head $head: the count flop of bit 0 is missing"
   }
-  set keep [$block findNet [dict get $terms keep]]
   set not_keep [$block findNet [dict get $terms not_keep]]
   set decode [$block findNet [dict get $terms decode]]
-  foreach net [list $keep $not_keep $decode] {
+  foreach net [list $not_keep $decode] {
     if {$net eq "NULL"} {
       utl::error FLW 74 "head $head: a base net is missing"
     }
@@ -216,12 +220,13 @@ dict for {head terms} $heads {
   puts [format "%-22s %-28s %s" eco_overflow_$head [$flop getName] [[$flop getMaster] getName]]
   lappend flags $head $flop
 
-  # bit 0 takes line_error in the cycle of a clear outside reset
-  if {[dict exists $terms not_error]} {
-    set restart [nor2 restart_$head $count_0 $keep [$block findNet [dict get $terms not_error]]]
-  } else {
+  # bit 0 takes line_error in the cycle of a clear outside reset: !keep & line_error & !qtr_rst
+  if {[dict exists $terms error]} {
     set restart [gate restart_$head AO22x1 $count_0 [list A1 $not_keep A2 [$block findNet [dict get $terms error]] \
       B1 low B2 low]]
+  } else {
+    set keep [gate keep_$head INVx1 $count_0 [list A $not_keep]]
+    set restart [nor2 restart_$head $count_0 $keep [$block findNet [dict get $terms not_error]]]
   }
   set bit_0 [[$count_0 findITerm D] getNet]
   set bit_0_next [gate count_bit0_$head AO22x1 $count_0 [list A1 $restart A2 $not_reset B1 $bit_0 B2 high]]
@@ -236,6 +241,16 @@ dict for {head terms} $heads {
 set bit16_gate [base_inst _65007_ AOI21x1_ASAP7_75t_R]
 set bit16_term [base_net net5686 BUFx3_ASAP7_75t_L]
 lassign $selects select_0 select_1 select_2 select_3
+
+# The access decode crosses the band to the west end, about 140 um, through two repeaters at a third and two
+# thirds of the way.
+lassign [centre [[$not_access_e getFirstOutput] getInst]] from_x from_y
+lassign [centre $bit16_gate] to_x to_y
+set not_access_e_west $not_access_e
+foreach step {1 2} {
+  set point [list [expr {$from_x + $step * ($to_x - $from_x) / 3}] [expr {$from_y + $step * ($to_y - $from_y) / 3}]]
+  set not_access_e_west [gate not_access_e_west_$step BUFx2 $point [list A $not_access_e_west]]
+}
 set selected_01 [gate overflow_selected_01 AO22x1 $bit16_gate [list A1 $select_0 A2 high B1 $select_1 B2 high]]
 set selected_23 [gate overflow_selected_23 AO22x1 $bit16_gate [list A1 $select_2 A2 high B1 $select_3 B2 high]]
 set not_selected [nor2 overflow_not_selected $bit16_gate $selected_01 $selected_23]
@@ -243,9 +258,9 @@ set bit16_next [gate read_bit16 AO22x1 $bit16_gate \
   [list A1 $bit16_term A2 $not_access_e_west B1 $bit16_term B2 $not_selected]]
 rewire $bit16_gate B $bit16_next
 
-# Each flag flop is clocked from the nearest qtr_clk leaf net of the register unit and joins the scan chain
-# of that leaf: its scan input from a flop on the leaf, its output to that flop's successor, and the scan
-# enable of that flop.
+# Each flag flop is clocked from the nearest qtr_clk leaf net of the register unit that no other flag has
+# taken, so that no leaf buffer takes more than one new sink, and joins the scan chain of that leaf: its scan
+# input from the nearest flop on the leaf, its output to that flop's successor, and that flop's scan enable.
 proc register_unit_leaves {} {
   set leaves {}
   foreach net [$::block getNets] {
@@ -263,10 +278,14 @@ proc register_unit_leaves {} {
 }
 
 set leaves [register_unit_leaves]
+set taken {}
 dict for {head flop} $flags {
   lassign [centre $flop] x y
   set best ""
   foreach leaf $leaves {
+    if {[$leaf getName] in $taken} {
+      continue
+    }
     foreach iterm [$leaf getITerms] {
       if {![$iterm isInputSignal] || [$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
         continue
@@ -285,6 +304,7 @@ dict for {head flop} $flags {
     }
   }
   set previous $best
+  lappend taken [$best_leaf getName]
   set link [[$previous findITerm QN] getNet]
   set successor ""
   foreach iterm [$link getITerms] {

@@ -1,4 +1,9 @@
-"""Draws a placed or routed database as a small PNG: openroad -python scripts/layout_picture.py DATABASE PICTURE"""
+"""Draws a placed or routed database as a small PNG.
+
+openroad -python scripts/layout_picture.py DATABASE PICTURE [USED_SPARES]
+
+USED_SPARES lists the spare cells that a metal-only change uses, one a line; each is marked with a ring.
+"""
 import struct
 import sys
 import zlib
@@ -15,6 +20,7 @@ COLORS = {
     "fill": (200, 212, 235),
     "sram": (235, 175, 70),
     "pin": (20, 130, 20),
+    "used_spare": (230, 0, 200),
 }
 
 db = odb.dbDatabase.create()
@@ -63,6 +69,18 @@ for bterm in block.getBTerms():
         continue
     for pin in bterm.getBPins():
         fill(pin.getBBox(), COLORS["pin"], grow=1)
+
+# used spares, each ringed so that it shows at this scale
+if len(sys.argv) > 3:
+    with open(sys.argv[3]) as listing:
+        used = [line.strip() for line in listing if line.strip()]
+    for name in used:
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"{name} is no cell of {sys.argv[1]}")
+        fill(inst.getBBox(), COLORS["used_spare"], grow=4)
+        fill(inst.getBBox(), COLORS["background"], grow=2)
+        fill(inst.getBBox(), COLORS["used_spare"], grow=1)
 
 raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 chunks = [(b"IHDR", struct.pack(">IIBBBBB", WIDTH, height, 8, 2, 0, 0, 0)), (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")]

@@ -1,0 +1,73 @@
+set stage_start [clock milliseconds]
+set scratch [file rootname $::env(ECO_DB_OUT)]_scratch
+
+# nets to route, one name a line
+set names {}
+set file [open $::env(ECO_NETS)]
+foreach line [split [read $file] "\n"] {
+  set name [string trim [regsub {#.*} $line {}]]
+  if {$name ne ""} {
+    lappend names $name
+  }
+}
+close $file
+if {![llength $names]} {
+  utl::error FLW 50 "$::env(ECO_NETS) names no net"
+}
+
+# Clock nets are routed in a round of their own ahead of the signal nets, which are then held with every
+# other net and cannot take a clock net's short path. The detailed router cannot route a second time in
+# one session (DRT-0218 on every net of the second round), so each round runs in a session of its own.
+set database [odb::dbDatabase_create]
+odb::read_db $database $::env(ECO_DB_IN)
+set block [[$database getChip] getBlock]
+set rounds [dict create clock {} signal {}]
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 51 "$name is no net of [file tail $::env(ECO_DB_IN)]"
+  }
+  if {[$net isSpecial]} {
+    utl::error FLW 52 "$name is a special net"
+  }
+  dict lappend rounds [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}] $name
+}
+odb::dbDatabase_destroy $database
+set rounds [dict filter $rounds script {round round_names} {llength $round_names}]
+
+set input $::env(ECO_DB_IN)
+set violations 0
+set later $names
+dict for {round round_names} $rounds {
+  set later [lmap name $later {expr {$name in $round_names ? [continue] : $name}}]
+  set output [expr {[llength $later] ? "${scratch}_$round.odb" : $::env(ECO_DB_OUT)}]
+  foreach {suffix list} [list nets $round_names waiting $later] {
+    set file [open ${scratch}_${round}_$suffix.txt w]
+    puts $file [join $list "\n"]
+    close $file
+  }
+  set ::env(ECO_ROUND) $round
+  set ::env(ECO_ROUND_IN) $input
+  set ::env(ECO_ROUND_NETS) ${scratch}_${round}_nets.txt
+  set ::env(ECO_ROUND_WAITING) ${scratch}_${round}_waiting.txt
+  set ::env(ECO_ROUND_OUT) $output
+  set ::env(ECO_ROUND_SCRATCH) ${scratch}_$round
+  set count ""
+  set pipe [open "|openroad -no_init -exit flow/eco_metal_round.tcl 2>@1"]
+  while {[gets $pipe line] >= 0} {
+    puts $line
+    regexp {(\d+) violations after detailed routing} $line -> count
+  }
+  if {[catch {close $pipe}] || $count eq ""} {
+    utl::error FLW 59 "the round of the $round nets failed"
+  }
+  incr violations $count
+  set input $output
+}
+
+puts [format "eco metal route: %d nets routed in %.1f s, %d violations after detailed routing" [llength $names] \
+  [expr {([clock milliseconds] - $stage_start) / 1000.0}] $violations]
+# The database is written first, so that a route with violations can be looked at.
+if {$violations > 0} {
+  utl::error FLW 58 "$violations violations after detailed routing, in ${scratch}_*_drc.rpt"
+}
