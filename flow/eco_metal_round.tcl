@@ -236,6 +236,18 @@ proc wire_shapes {wire} {
   return [lsort $shapes]
 }
 
+# A repair round keeps its nets out of the boxes where the whole-database check found a rule broken
+# against a held wire, on the layer of each box.
+if {[info exists ::env(ECO_ROUND_BLOCKAGES)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach line [split [string trim [read [open $::env(ECO_ROUND_BLOCKAGES)]]] "\n"] {
+    lassign $line layer x0 y0 x1 y1
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {round($x0 * $dbu)}] \
+      [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  step_done "blockages"
+}
+
 # routes of the listed nets alone
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -congestion_report_file ${scratch}_congestion.rpt -verbose

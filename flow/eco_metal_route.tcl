@@ -35,23 +35,19 @@ foreach name $names {
 odb::dbDatabase_destroy $database
 set rounds [dict filter $rounds script {round round_names} {llength $round_names}]
 
-set input $::env(ECO_DB_IN)
-set violations 0
-set later $names
-dict for {round round_names} $rounds {
-  set later [lmap name $later {expr {$name in $round_names ? [continue] : $name}}]
-  set output [expr {[llength $later] ? "${scratch}_$round.odb" : $::env(ECO_DB_OUT)}]
+# one round in a session of its own, from input to output
+proc route_round {round round_names later input output} {
   foreach {suffix list} [list nets $round_names waiting $later] {
-    set file [open ${scratch}_${round}_$suffix.txt w]
+    set file [open ${::scratch}_${round}_$suffix.txt w]
     puts $file [join $list "\n"]
     close $file
   }
   set ::env(ECO_ROUND) $round
   set ::env(ECO_ROUND_IN) $input
-  set ::env(ECO_ROUND_NETS) ${scratch}_${round}_nets.txt
-  set ::env(ECO_ROUND_WAITING) ${scratch}_${round}_waiting.txt
+  set ::env(ECO_ROUND_NETS) ${::scratch}_${round}_nets.txt
+  set ::env(ECO_ROUND_WAITING) ${::scratch}_${round}_waiting.txt
   set ::env(ECO_ROUND_OUT) $output
-  set ::env(ECO_ROUND_SCRATCH) ${scratch}_$round
+  set ::env(ECO_ROUND_SCRATCH) ${::scratch}_$round
   set count ""
   set pipe [open "|openroad -no_init -exit flow/eco_metal_round.tcl 2>@1"]
   while {[gets $pipe line] >= 0} {
@@ -61,9 +57,56 @@ dict for {round round_names} $rounds {
   if {[catch {close $pipe}] || $count eq ""} {
     utl::error FLW 59 "the round of the $round nets failed"
   }
-  incr violations $count
+  return $count
+}
+
+set input $::env(ECO_DB_IN)
+set violations 0
+set later $names
+dict for {round round_names} $rounds {
+  set later [lmap name $later {expr {$name in $round_names ? [continue] : $name}}]
+  set output ${scratch}_$round.odb
+  incr violations [route_round $round $round_names $later $input $output]
   set input $output
 }
+
+# The whole database is checked around the new wires, and a net that breaks a rule against a held wire is
+# routed again, with every other wire held and the marker's box blocked on its layer. Each repair round
+# keeps the boxes of the rounds before it.
+set blockages ${scratch}_blockages.txt
+close [open $blockages w]
+for {set repair 1} {1} {incr repair} {
+  set ::env(ECO_DB) $input
+  set ::env(ECO_MARKERS) ${scratch}_markers_$repair.txt
+  if {[catch {exec openroad -no_init -exit flow/eco_metal_check.tcl 2>@1} log]} {
+    puts $log
+    utl::error FLW 81 "the check of the routed wires failed"
+  }
+  puts [lindex [split [string trim $log] "\n"] end]
+  set markers [split [string trim [read [open $::env(ECO_MARKERS)]]] "\n"]
+  if {![llength $markers]} {
+    break
+  }
+  if {$repair > 3} {
+    utl::error FLW 82 "[llength $markers] markers on rerouted nets after three repair rounds, in $::env(ECO_MARKERS)"
+  }
+  set repaired {}
+  set file [open $blockages a]
+  foreach marker $markers {
+    lassign $marker layer x0 y0 x1 y1 rule mine
+    lappend repaired {*}$mine
+    puts $file [list $layer [expr {$x0 - 0.05}] [expr {$y0 - 0.05}] [expr {$x1 + 0.05}] [expr {$y1 + 0.05}]]
+  }
+  close $file
+  set repaired [lsort -unique $repaired]
+  puts "eco metal route: repair $repair of [llength $repaired] nets: $repaired"
+  set ::env(ECO_ROUND_BLOCKAGES) $blockages
+  set output ${scratch}_repair_$repair.odb
+  incr violations [route_round repair_$repair $repaired {} $input $output]
+  unset ::env(ECO_ROUND_BLOCKAGES)
+  set input $output
+}
+file copy -force $input $::env(ECO_DB_OUT)
 
 puts [format "eco metal route: %d nets routed in %.1f s, %d violations after detailed routing" [llength $names] \
   [expr {([clock milliseconds] - $stage_start) / 1000.0}] $violations]
