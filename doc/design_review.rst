@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who reported only faults that they could show
 with a failing case. Findings R1 to R15 come from that review. Findings S1 to
-S5 come from a second review of the revised plan, and R16 to R20 from a review
+S5 come from a second review of the revised plan, R16 to R20 from a review
 of the plan of release 1.2 (clock gating, hold cells at their cause and spare
-cells). Every fix is part of the specification, and every finding is covered
+cells), and R21 to R25 from a review of the plan of release 1.3 (the
+metal-only change of ``LINE_ERRORS`` and ``ID``). Every fix is part of the specification, and every finding is covered
 by a testbench run or a layout or timing check. The testbench runs are named
 workload, backpressure, edges, split4k, errors, lines, regs, reset_core,
 reset_ring, reset_both, gaps and sched.
@@ -210,3 +211,65 @@ reset_ring, reset_both, gaps and sched.
        takes 67.2 um2 of it, and the floorplan counts the spares in the starting utilization. The
        budget takes no credit for the enable multiplexers that gating removes.
      - sign-off goal ``die_area_um2``, floorplan check of starting utilization
+   * - R21
+     - serious
+     - With ``LINE_ERRORS`` cleared by a write, an event between software's read of 0xFFFF and its
+       clearing write sets ``OVERFLOW``, and the write clears it unseen, so software records 65,535.
+       The read-to-write window loses counts too, not only the write's own cycle.
+     - ``LINE_ERRORS`` clears on any access. The access returns count and flag and clears both, and an
+       event in its cycle starts the new count at 1. A read cut by a ring reset loses its counts, as the
+       interface manual states.
+     - lines (a saturation, 200 more events, a read of 0x1FFFF, then the new count; 1,000 events read
+       back exactly by continuous polling), regs (65,535 events read as 0xFFFF without the flag),
+       reset_ring (reads cut by ring resets); planted fault ``line_errors_access_cycle_lost``
+   * - R22
+     - serious
+     - The resynthesized cones do not fit the spare set: each read-data bit is a multiplexer of about
+       45 sources, while the die holds 60 AO22 cells and the west column's four clusters hold 56 logic
+       cells and 8 flops.
+     - A hand-made delta at the cone outputs on the base netlist's own nets (41 spare cells), with the
+       resynthesized netlist as the equivalence reference only.
+     - the patch stage's list of used spares by cluster; sign-off equiv and rtl on the ECO; frozen
+       goals at zero cells added, removed, moved or resized
+   * - R23
+     - serious
+     - The bench has twelve runs, the most that sign-off allows, so new tests as new runs fail the
+       bench check. A saturation needs 65,535 line errors, about 262 us, which gate simulation and
+       mutants repeat.
+     - The new cases go into the existing runs, and the bench time is measured and recorded.
+     - ECO design and bench checks with twelve runs; gatesim and mutants within their time-outs; bench
+       time in the run record
+   * - R24
+     - serious
+     - A fingerprint taken from a rebuild and compared with a rebuild proves nothing, since a tool
+       difference that moves one cell makes the metal misfit the delivered masks while every check
+       passes.
+     - The fingerprint is taken from run release_05's own database and GDS, and the ECO stage stops on a
+       rebuilt base that differs from it.
+     - base check on the rebuilt base (passes) and on a copy with one filler cell moved (stops, naming
+       the cell)
+   * - R25
+     - serious
+     - A bench test that an SRAM clock stays low while its select is low cannot be written, since the
+       bench may not look inside the design and the mutant shows nothing at the ports.
+     - Release 1.2's survivor stays listed for the ECO's configuration with that reason, and no test is
+       claimed for it.
+     - ECO mutants check, with the survivor in ``signoff/pending``
+
+Tests that the change request alters
+------------------------------------
+
+The release 1.3 bench is a patch of the locked bench. Three expectations change because the change
+request changes them, and no other test is weakened.
+
+====================================== ==========================================================
+test                                   change and reason
+====================================== ==========================================================
+``ID_VALUE`` (every ID check)          0x53545301 to 0x53545302 (item 3 of the change request)
+regs, line-error section               read, write, read 0 becomes read, read 0, 7 more errors,
+                                       write, read 0, since a read now clears and the old write
+                                       met a count already at zero
+end checks, ``LINE_ERRORS``            compared on bits 16 to 0 with a saturating expected value,
+                                       where bits 15 to 0 were compared before (stricter)
+====================================== ==========================================================
+

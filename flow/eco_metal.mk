@@ -1,0 +1,107 @@
+# release 1.3: the metal-only change on release 1.2's final database, one database a stage
+
+ECO_BUILD ?= build/sts_eco
+ECO_CHECKS ?= build/checks_eco
+ECO_MODES := func shift
+ECO_CORNERS := slow typical fast
+
+.PHONY: metal-eco metal-eco-patch metal-eco-route metal-eco-final metal-eco-timing metal-eco-views metal-eco-views-commit \
+  metal-eco-signoff metal-eco-own-checks metal-eco-layout-picture
+
+metal-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/views/sts.lef $(ECO_BUILD)/timing.txt $(ECO_BUILD)/masks.txt
+metal-eco-patch: $(ECO_BUILD)/patched.odb
+metal-eco-route: $(ECO_BUILD)/routed.odb
+metal-eco-final: $(ECO_BUILD)/final.odb
+metal-eco-timing: $(ECO_BUILD)/timing.txt
+metal-eco-views: $(ECO_BUILD)/views/sts.lef
+
+# each stage's time in seconds, for the run record
+define timed
+@start=$$(date +%s); $(2); status=$$?; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/stage_times.txt; exit $$status
+endef
+
+# the change on the base that the fingerprint holds
+$(ECO_BUILD)/patch.hash: flow/eco_metal_patch.tcl $(BUILD)/final.odb $(ECO_BUILD)/base/check.txt FORCE
+	$(call hash)
+
+$(ECO_BUILD)/patched.odb: $(ECO_BUILD)/patch.hash
+	rm -f $@ $(ECO_BUILD)/stage_times.txt
+	$(call timed,patch,ECO_BASE=$(BUILD)/final.odb ECO_PATCHED=$@ ECO_NETS=$(ECO_BUILD)/patched.nets \
+	  $(OPENROAD) flow/eco_metal_patch.tcl 2>&1 | tee $(ECO_BUILD)/patch.log)
+	$(call written,$@)
+
+# the nets whose pins changed and those moved for the clock net's path, every other wire held
+$(ECO_BUILD)/route.hash: flow/eco_metal_route.tcl flow/eco_metal_round.tcl flow/settings.tcl eco/clock_nets.txt $(ECO_BUILD)/patched.odb FORCE
+	$(call hash)
+
+$(ECO_BUILD)/routed.odb: $(ECO_BUILD)/route.hash
+	rm -f $@
+	grep -v '^#' eco/clock_nets.txt | cat $(ECO_BUILD)/patched.nets - | sort -u > $(ECO_BUILD)/routed.nets
+	$(call timed,route,ECO_DB_IN=$(ECO_BUILD)/patched.odb ECO_NETS=$(ECO_BUILD)/routed.nets ECO_DB_OUT=$@ \
+	  $(OPENROAD) flow/eco_metal_route.tcl 2>&1 | tee $(ECO_BUILD)/route.log)
+	$(call written,$@)
+
+$(ECO_BUILD)/final.hash: flow/eco_metal_finish.tcl flow/settings.tcl $(ECO_BUILD)/routed.odb FORCE
+	$(call hash)
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.hash
+	rm -f $@
+	$(call timed,finish,ECO_BUILD=$(ECO_BUILD) $(OPENROAD) flow/eco_metal_finish.tcl 2>&1 | tee $(ECO_BUILD)/finish.log)
+	$(call written,$@)
+
+# timing at every corner in both modes, one session each, the three corners of a mode side by side
+$(ECO_BUILD)/timing.txt: $(ECO_BUILD)/final.odb flow/eco_metal_timing.tcl
+	rm -f $@ $@.new $(ECO_BUILD)/timing_*.txt
+	for mode in $(ECO_MODES); do \
+	  for corner in $(ECO_CORNERS); do \
+	    ECO_BUILD=$(ECO_BUILD) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/eco_metal_timing.tcl \
+	      > $(ECO_BUILD)/timing_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	for mode in $(ECO_MODES); do \
+	  for corner in $(ECO_CORNERS); do \
+	    grep -q '^worst setup' $(ECO_BUILD)/timing_$${mode}_$$corner.txt || exit 1; \
+	    cat $(ECO_BUILD)/timing_$${mode}_$$corner.txt >> $@.new; \
+	  done; \
+	done
+	mv $@.new $@
+	cat $@
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(ECO_BUILD)/asap7.lyt
+	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=sts -rd in_def=$(ECO_BUILD)/final.def -rd out_file=$@ \
+	  -rd in_files="$(CELL_GDS)" -rd tech_file=$(ECO_BUILD)/asap7.lyt -rd layer_map= -rd seal_file= \
+	  -rm $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_BUILD)/gds.log
+
+# release 1.3's views, from the unchanged view script; the abstract must equal release 1.2's
+$(ECO_BUILD)/views/sts.lef: flow/views.tcl constraints/func.sdc constraints/top.sdc scripts/boundary_timing.py \
+  $(ECO_BUILD)/final.odb
+	mkdir -p $(ECO_BUILD)/views
+	for corner in slow typical fast; do \
+	  BUILD=$(ECO_BUILD) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(ECO_BUILD)/views/views_$$corner.log 2>&1 || exit 1; \
+	done
+	mkdir -p $(ECO_BUILD)/boundary
+	python3 scripts/boundary_timing.py --views $(ECO_BUILD)/views --out $(ECO_BUILD)/boundary | tee $(ECO_BUILD)/boundary/boundary.txt
+
+metal-eco-views-commit: $(ECO_BUILD)/views/sts.lef
+	mkdir -p eco/views
+	rm -f eco/views/sts_*.lib eco/views/sts_*.sdc
+	cp $(ECO_BUILD)/views/sts_*.lib $(ECO_BUILD)/views/sts_*.sdc eco/views/
+
+metal-eco-layout-picture: $(ECO_BUILD)/final.odb
+	openroad -python scripts/layout_picture.py $(ECO_BUILD)/final.odb doc/layout.png $(ECO_BUILD)/patched.spares
+
+# sign-off of release 1.3, then the project's own checks on its database
+metal-eco-signoff: metal-eco $(ECO_BUILD)/synth.v
+	signoff run signoff/sts_eco.toml -j 8
+	$(MAKE) --no-print-directory metal-eco-own-checks
+
+# The placement is release 1.2's, which its own floorplan check holds, and sign-off's frozen check holds the
+# ECO to it.
+metal-eco-own-checks:
+	$(MAKE) --no-print-directory -f flow/checks.mk scan-shift reset-x clock-report slvt-share hold-cells random-start \
+	  check-spares check-spares-used-case BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) SIGNOFF_OUT=build/signoff/sts-eco \
+	  SPARES_REFERENCE=$(BUILD)/place.odb SPARES_USED=$(ECO_BUILD)/patched.spares
