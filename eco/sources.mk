@@ -25,9 +25,14 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_SOURCES) eco/sources.mk
 	mv $(ECO_SRC).new $(ECO_SRC)
 	touch $@
 
-# the Makefile's own synthesis rule and flow/synth.tcl, on the files that eco/design.json names
-$(ECO_BUILD)/synth.v: $(ECO_SRC)/.applied FORCE
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN=eco/design.json
+# flow/synth.tcl on the files that eco/design.json names, redone when a patch or a source changes
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+$(ECO_BUILD)/synth.hash: flow/synth.tcl $(ECO_PATCHES) $(ECO_SOURCES) FORCE
+	$(call hash,QUEUE_DEPTH=$(QUEUE_DEPTH) $(ECO_RTL_FILES))
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash $(ECO_SRC)/.applied
+	BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" yosys -q -l $(ECO_BUILD)/synth.log -c flow/synth.tcl > /dev/null
 
 # the copy must stop on a hunk that does not apply
 eco-sources-case:
