@@ -8,50 +8,53 @@ the worst slack over all clocks in the functional mode, with its clock, and TNS 
 failing endpoints. The shift mode met in every run. From route_04 on, timing on the global routes leaves out the scan-enable pins, and the ECO and sign-off rows are read on extracted wires, setup at SS and hold at the corner named. Cell area counts the
 standard cells and taps, and utilization adds the SRAMs over the core.
 
-========== =============== ================ ========= ========== ========= ========== ================
-run        stage reached   WNS (ps)         TNS (ps)  hold       overflow  DRC        cell area (um2)
-========== =============== ================ ========= ========== ========= ========== ================
-place_01   placement       -29.6 core_clk   -78.8     not judged 0         not routed 8,433 (53.7%)
-place_02   placement       +0.0 core_clk    0         not judged not run   not routed 8,554 (53.9%)
-place_03   placement       -0.2 core_clk    -0.2      not judged 0         not routed 8,783 (54.5%)
-place_04   placement       -28.9 half_clk   -28.9     not judged not run   not routed 8,754 (54.4%)
-cts_01     clock tree      +1.8             0         -19.1      not run   not routed 9,726 (56.7%)
-route_01   global route    -10.7            -180      +10.1      0         not routed not measured
-cts_02     clock tree      +1.8             0         -30.5 (FF) not run   not routed 9,725 (56.7%)
-route_02   global route    -21.7            -60       +1.4       0         running    not measured
-place_05   placement       +57.6 core_clk   0         not judged not run   not routed 8,505 (54%)
-cts_03     clock tree      -11.1            -18.2     +3.1       not run   not routed 59,081 cells
-cts_04     clock tree      not read         not read  not read   not run   not routed not read
-cts_05     clock tree      not read         not read  not read   not run   not routed not read
-route_03   detailed route  0.0 (global)     not read  -2.5       0         4,117      not read
-cts_06     clock tree      -11.3 (scan en)  -119.4    +6.2       not run   not routed not read
-route_04   detailed route  0.0 (global)     not read  -13.3      0         0          not read
-eco_01     ECO, stopped    -1.9 (scan en)   -17.8     -7.3 (SS)  not run   not read   not read
-eco_02     sign-off        met              0         -12.4 (FF) 0         0 (router) not read
-route_05   detailed route  0.0 (global)     not read  +5.2       0         0          not read
-eco_03     sign-off        +45.2 core_clk   0         +0.4 (FF)  0         327 (deck) 8,884.7
-pdn_01     grid alone      not timed        not timed not judged not run   0 (deck)   not placed
-pdn_02     ECO, stopped    0.0 (global)     not read  +4.6       0         0 (router) not read
-pdn_03     IR on pdn_02    not timed        not timed not judged not run   not run    not read
-place_06   placement       +57.2 core_clk   0         not judged not run   not routed not read
-route_06   detailed route  -5.0 (global)    -5.0      +10.6      0         0 (router) not read
-eco_04     ECO trial       +70.2 (SS)       0         -22.1 (FF) 373       82 (stop)  not read
-route_07   detailed route  -6.5 (global)    not read  +8.3       0         0 (router) not read
-eco_05     ECO             +76.4 (SS)       0         +18.6 (FF) 0         0 (router) 9,371
-signoff_02 sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
-signoff_03 sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
-release_01 sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
-release_02 sign-off        +78.4 core_clk   0         +16.3 (FF) 0         0 (deck)   9,373 (56.3%)
-hold_01    global route    +4.6 (global)    0         -7.6 (FF)  0         not routed not read
-release_03 sign-off        +49.9 core_clk   0         +15.9 (FF) 0         0 (deck)   9,166 (55.8%)
-hold_02    hold loss       not timed        not timed measured   not run   not routed not read
-gates_01   clock tree      +4.2 (SS)        not read  +16.6 (FF) not run   not routed not read
-gates_02   clock tree      not read         not read  +15.0 (FF) not run   not routed not read
-place_07   global route    not read         not read  not read   stopped   not routed not read
-gates_03   clock tree      not read         not read  not read   not run   not routed not read
-release_04 sign-off        +82.7 core_clk   0         +16.2 (FF) 0         0 (deck)   8,115 (55.0%)
-release_05 sign-off        +95.7 core_clk   0         +15.3 (FF) 0         0 (deck)   8,120 (55.0%)
-========== =============== ================ ========= ========== ========= ========== ================
+============ =============== ================ ========= ========== ========= ========== ================
+run          stage reached   WNS (ps)         TNS (ps)  hold       overflow  DRC        cell area (um2)
+============ =============== ================ ========= ========== ========= ========== ================
+place_01     placement       -29.6 core_clk   -78.8     not judged 0         not routed 8,433 (53.7%)
+place_02     placement       +0.0 core_clk    0         not judged not run   not routed 8,554 (53.9%)
+place_03     placement       -0.2 core_clk    -0.2      not judged 0         not routed 8,783 (54.5%)
+place_04     placement       -28.9 half_clk   -28.9     not judged not run   not routed 8,754 (54.4%)
+cts_01       clock tree      +1.8             0         -19.1      not run   not routed 9,726 (56.7%)
+route_01     global route    -10.7            -180      +10.1      0         not routed not measured
+cts_02       clock tree      +1.8             0         -30.5 (FF) not run   not routed 9,725 (56.7%)
+route_02     global route    -21.7            -60       +1.4       0         running    not measured
+place_05     placement       +57.6 core_clk   0         not judged not run   not routed 8,505 (54%)
+cts_03       clock tree      -11.1            -18.2     +3.1       not run   not routed 59,081 cells
+cts_04       clock tree      not read         not read  not read   not run   not routed not read
+cts_05       clock tree      not read         not read  not read   not run   not routed not read
+route_03     detailed route  0.0 (global)     not read  -2.5       0         4,117      not read
+cts_06       clock tree      -11.3 (scan en)  -119.4    +6.2       not run   not routed not read
+route_04     detailed route  0.0 (global)     not read  -13.3      0         0          not read
+eco_01       ECO, stopped    -1.9 (scan en)   -17.8     -7.3 (SS)  not run   not read   not read
+eco_02       sign-off        met              0         -12.4 (FF) 0         0 (router) not read
+route_05     detailed route  0.0 (global)     not read  +5.2       0         0          not read
+eco_03       sign-off        +45.2 core_clk   0         +0.4 (FF)  0         327 (deck) 8,884.7
+pdn_01       grid alone      not timed        not timed not judged not run   0 (deck)   not placed
+pdn_02       ECO, stopped    0.0 (global)     not read  +4.6       0         0 (router) not read
+pdn_03       IR on pdn_02    not timed        not timed not judged not run   not run    not read
+place_06     placement       +57.2 core_clk   0         not judged not run   not routed not read
+route_06     detailed route  -5.0 (global)    -5.0      +10.6      0         0 (router) not read
+eco_04       ECO trial       +70.2 (SS)       0         -22.1 (FF) 373       82 (stop)  not read
+route_07     detailed route  -6.5 (global)    not read  +8.3       0         0 (router) not read
+eco_05       ECO             +76.4 (SS)       0         +18.6 (FF) 0         0 (router) 9,371
+signoff_02   sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
+signoff_03   sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
+release_01   sign-off        +76.4 core_clk   0         +18.6 (FF) 0         0 (deck)   9,371 (56.3%)
+release_02   sign-off        +78.4 core_clk   0         +16.3 (FF) 0         0 (deck)   9,373 (56.3%)
+hold_01      global route    +4.6 (global)    0         -7.6 (FF)  0         not routed not read
+release_03   sign-off        +49.9 core_clk   0         +15.9 (FF) 0         0 (deck)   9,166 (55.8%)
+hold_02      hold loss       not timed        not timed measured   not run   not routed not read
+gates_01     clock tree      +4.2 (SS)        not read  +16.6 (FF) not run   not routed not read
+gates_02     clock tree      not read         not read  +15.0 (FF) not run   not routed not read
+place_07     global route    not read         not read  not read   stopped   not routed not read
+gates_03     clock tree      not read         not read  not read   not run   not routed not read
+release_04   sign-off        +82.7 core_clk   0         +16.2 (FF) 0         0 (deck)   8,115 (55.0%)
+release_05   sign-off        +95.7 core_clk   0         +15.3 (FF) 0         0 (deck)   8,120 (55.0%)
+clock_detour route trial     not timed        not timed not judged not run   0 (router) 8,120 (55.0%)
+eco_metal_01 sign-off part   +95.7 core_clk   0         +15.3 (FF) 0         0 (deck)   8,120 (55.0%)
+release_06   sign-off        +95.7 core_clk   0         +15.3 (FF) 0         0 (deck)   8,120 (55.0%)
+============ =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from
 ``rd_axi_arready`` through a 14-cell OR chain of the address increment into ``rd_axi_araddr[39]``.
@@ -91,3 +94,6 @@ Records
 - gates_03.rst: the core tree no longer delayed to a divided tree (gates_03).
 - release_04.rst: the release 1.2 build from an empty build folder and its sign-off run (release_04).
 - release_05.rst: release 1.2 from an empty build folder, signed off, with the electrical item of release_04 mended (release_05).
+- clock_detour.rst: why the clock net of ``clock_gate_62_clone_4`` detoured over an SRAM, and its route with every other wire held (on a copy of release_05's database).
+- eco_metal_01.rst: the release 1.3 stages on release_05's own database; slew at the slow corner and the rules against held wires (eco_metal_01).
+- release_06.rst: release 1.3, a metal-only change on release 1.2's rebuilt base, from an empty build folder, signed off with release 1.2 (release_06).
