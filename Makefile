@@ -171,12 +171,13 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFOR
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb
+# one rule for release 1.2's build folder and release 1.3's
+%/final.gds: %/final.odb
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' \
-	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/asap7.lyt
-	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=sts -rd in_def=$(BUILD)/final.def -rd out_file=$@ \
-	  -rd in_files="$(CELL_GDS)" -rd tech_file=$(BUILD)/asap7.lyt -rd layer_map= -rd seal_file= \
-	  -rm $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $*/asap7.lyt
+	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=sts -rd in_def=$*/final.def -rd out_file=$@ \
+	  -rd in_files="$(CELL_GDS)" -rd tech_file=$*/asap7.lyt -rd layer_map= -rd seal_file= \
+	  -rm $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $*/gds.log
 
 # hand-off views: abstract, a timing model and top-level constraints per corner, netlist and parasitics,
 # then the boundary timing of the models

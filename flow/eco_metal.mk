@@ -69,13 +69,6 @@ $(ECO_BUILD)/timing.txt: $(ECO_BUILD)/final.odb flow/eco_metal_timing.tcl
 	mv $@.new $@
 	cat $@
 
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' \
-	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(ECO_BUILD)/asap7.lyt
-	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=sts -rd in_def=$(ECO_BUILD)/final.def -rd out_file=$@ \
-	  -rd in_files="$(CELL_GDS)" -rd tech_file=$(ECO_BUILD)/asap7.lyt -rd layer_map= -rd seal_file= \
-	  -rm $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_BUILD)/gds.log
-
 # release 1.3's views, from the unchanged view script; the abstract must equal release 1.2's
 $(ECO_BUILD)/views/sts.lef: flow/views.tcl constraints/func.sdc constraints/top.sdc scripts/boundary_timing.py \
   $(ECO_BUILD)/final.odb

@@ -7,7 +7,6 @@ set patched $::env(ECO_PATCHED)
 set nets_file $::env(ECO_NETS)
 read_db $base
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 set changed_nets [dict create]
 set used_spares {}
@@ -47,9 +46,8 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# the unused spare of a master nearest to an anchor cell, taken out of the spare set
-proc take_spare {master anchor} {
-  lassign [centre $anchor] x y
+# the unused spare of a master nearest to a point, with its distance, or nothing
+proc nearest_free {master x y} {
   set best ""
   foreach inst [$::block getInsts] {
     if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master
@@ -58,17 +56,23 @@ proc take_spare {master anchor} {
     }
     lassign [centre $inst] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $inst $distance]
     }
   }
+  return $best
+}
+
+# the unused spare of a master nearest to an anchor cell, taken out of the spare set
+proc take_spare {master anchor} {
+  set best [nearest_free $master {*}[centre $anchor]]
   if {$best eq ""} {
     utl::error FLW 73 "no spare $master is left"
   }
-  lappend ::used_spares [$best getName]
-  $best setDoNotTouch 0
-  return $best
+  set inst [lindex $best 0]
+  lappend ::used_spares [$inst getName]
+  $inst setDoNotTouch 0
+  return $inst
 }
 
 proc cluster_tie {inst level} {
@@ -118,22 +122,6 @@ proc nor2 {name anchor a b} {
     return [gate $name NOR2x1 $anchor [list A $a B $b]]
   }
   return [gate $name OAI21x1 $anchor [list A1 $a A2 $b B high]]
-}
-
-proc nearest_free {master x y} {
-  set best ""
-  foreach inst [$::block getInsts] {
-    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master
-        || [$inst getName] in $::used_spares} {
-      continue
-    }
-    lassign [centre $inst] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $inst $distance]
-    }
-  }
-  return $best
 }
 
 puts [format "%-22s %-28s %s" net spare master]
