@@ -4,6 +4,7 @@
     "rtl/sts_pkg.sv",
     "rtl/sts_sync.sv",
     "rtl/sts_clock_gate.sv",
+    "rtl/sts_revision_bit.sv",
     "rtl/sts_sram_256x128.sv",
     "rtl/sts_xfer_queue.sv",
     "rtl/sts_clocks.sv",

@@ -353,12 +353,30 @@ Global registers
 ======= ============ ==== =======================================================
 address name         type fields
 ======= ============ ==== =======================================================
-0x000   ID           RO   0x53545302 (0x53545301 in releases 1.0 to 1.2)
+0x000   ID           RO   31:8 block code 0x535453; 7:4 full-layer revision; 3:0 metal revision; reads 0x53545320
 0x001   CTRL         RW   3:0 head enable; a disabled head's descriptors are still taken, but its tiles are not issued
 0x002   TILE_COST    RW   15:0 credit taken by a tile
 0x003   TIME         RO   time counter, ``qtr_clk`` cycles since reset
 0x004   STATUS       RO   3:0 head has a ready stripe; 11:8 tiles in flight
 ======= ============ ==== =======================================================
+
+``ID`` names the block and its revision. Bits 31 to 8 hold the block's
+code, 0x535453 (``STS`` in ASCII). Bits 7 to 4 count full-layer revisions,
+which change any layer, and bits 3 to 0 count metal revisions, which change
+only metal and via layers of a full-layer revision; both start at 0.
+Software tells releases apart by this byte:
+
+======== ======================= =============
+release  revision byte (7:0)     ``ID``
+======== ======================= =============
+1.0-1.2  0x01                    0x53545301
+1.3      0x02                    0x53545302
+2.0      0x20 (full 2, metal 0)  0x53545320
+======== ======================= =============
+
+In releases 1.0 to 1.3 the byte was a single release number; the two fields
+apply from release 2.0 on. A later metal revision of release 2.0 reads
+0x53545321, then 0x53545322, and so on.
 
 Head registers
 ^^^^^^^^^^^^^^
@@ -405,8 +423,13 @@ software polls the register by reading alone and loses no error between two
 reads. A write response carries the written data, as for every register, so
 the count that a write clears is not seen.
 
-Changes in release 1.3
-^^^^^^^^^^^^^^^^^^^^^^
+Change history
+^^^^^^^^^^^^^^
+
+Release 2.0 changes only ``ID``, to 0x53545320, whose low byte now holds a
+full-layer and a metal revision (see Global registers). It keeps release
+1.3's ``LINE_ERRORS``, and every port and every other register of release
+1.3.
 
 Release 1.3 changes ``LINE_ERRORS`` and ``ID``, and nothing else at the ports
 or in the register map. In releases 1.0 to 1.2 only a write cleared

@@ -35,7 +35,9 @@ module sts_regs
   input  logic [HEADS-1:0]            line_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5354_5301;
+  localparam logic [23:0] BLOCK_CODE = 24'h53_5453;
+  localparam logic [3:0] FULL_REVISION = 4'h2;
+  localparam logic [3:0] METAL_REVISION = 4'h0;
 
   logic                             req_seen;
   logic                             access;
@@ -45,10 +47,21 @@ module sts_regs
   logic [3:0]                       offset;
   logic                             mapped;
   logic                             writable;
+  logic [3:0]                       metal_revision;
   logic [31:0]                      read_value;
   logic [HEADS-1:0][15:0]           line_errors;
+  logic [HEADS-1:0]                 line_overflow;
   logic [1:0][39:5]                 head_in_base;
   logic [1:0][39:9]                 head_out_base;
+
+  // metal revision, one tie pair a bit
+  for (genvar i = 0; i < 4; i++) begin : g_metal_revision
+    sts_revision_bit #(
+      .VALUE (METAL_REVISION[i])
+    ) u_revision_bit (
+      .value (metal_revision[i])
+    );
+  end
 
   // handshake
   // after reset a request is ignored until req has been seen low, so an
@@ -103,7 +116,7 @@ module sts_regs
     read_value = '0;
     if (global_space) begin
       case (offset)
-        4'h0: read_value = ID_VALUE;
+        4'h0: read_value = {BLOCK_CODE, FULL_REVISION, metal_revision};
         4'h1: read_value[HEADS-1:0] = head_enable;
         4'h2: read_value[15:0] = tile_cost;
         4'h3: read_value = time_count;
@@ -135,7 +148,10 @@ module sts_regs
           read_value[31:16] = credit_max[head];
         end
         4'hD: read_value[15:0] = credit[head];
-        4'hE: read_value[15:0] = line_errors[head];
+        4'hE: begin
+          read_value[15:0] = line_errors[head];
+          read_value[16] = line_overflow[head];
+        end
         default: begin
           read_value[3:0] = queue_count[head];
           read_value[14:8] = stripe_next[head];
@@ -171,6 +187,7 @@ module sts_regs
   // head registers
   for (genvar h = 0; h < HEADS; h++) begin : g_head
     logic head_write;
+    logic line_clear;
 
     assign head_write = access && write && head_space && head == 2'(h);
 
@@ -212,14 +229,28 @@ module sts_regs
       end
     end
 
-    // line error count, cleared by any write and saturating
+    // line error count and overflow flag
+    // any access clears both, and a line error in the access cycle starts the
+    // new count, so that no event is lost between two reads
+    assign line_clear = access && head_space && head == 2'(h) && offset == 4'hE;
+
     always_ff @(posedge qtr_clk) begin
       if (qtr_rst) begin
         line_errors[h] <= '0;
-      end else if (head_write && offset == 4'hE) begin
-        line_errors[h] <= '0;
+      end else if (line_clear) begin
+        line_errors[h] <= 16'(line_error[h]);
       end else if (line_error[h] && line_errors[h] != 16'hFFFF) begin
         line_errors[h] <= line_errors[h] + 16'd1;
+      end
+    end
+
+    always_ff @(posedge qtr_clk) begin
+      if (qtr_rst) begin
+        line_overflow[h] <= 1'b0;
+      end else if (line_clear) begin
+        line_overflow[h] <= 1'b0;
+      end else if (line_error[h] && line_errors[h] == 16'hFFFF) begin
+        line_overflow[h] <= 1'b1;
       end
     end
   end

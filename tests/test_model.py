@@ -363,6 +363,82 @@ def test_line_errors():
     assert scheduler.state[0].line_errors == 6
 
 
+def line_error_scheduler():
+    heads = [HeadConfig(width_tiles=1, height=300) for _ in range(4)]
+    return model.Scheduler(heads, tile_cost=1)
+
+
+def count_line_errors(unit, head, count):
+    for _ in range(count):
+        unit.line_done(0, head, 0, 300)
+
+
+def test_id():
+    assert model.ID_VALUE == 0x53545320
+    assert model.ID_VALUE >> 8 == 0x535453
+    assert (model.ID_VALUE >> 4) & 0xF == 2
+    assert model.ID_VALUE & 0xF == 0
+
+
+def test_read_clears():
+    unit = line_error_scheduler()
+    count_line_errors(unit, 2, 300)
+    assert unit.access_line_errors(2) == 300
+    assert unit.access_line_errors(2) == 0
+
+
+def test_error_in_access_cycle_starts_new_count():
+    unit = line_error_scheduler()
+    count_line_errors(unit, 0, 5)
+    assert unit.access_line_errors(0, line_error=True) == 5
+    assert unit.access_line_errors(0) == 1
+
+
+def test_count_of_65535_has_no_overflow():
+    unit = line_error_scheduler()
+    count_line_errors(unit, 1, 0xFFFF)
+    assert unit.access_line_errors(1) == 0xFFFF
+    assert unit.access_line_errors(1) == 0
+
+
+def test_error_at_0xffff_sets_overflow():
+    unit = line_error_scheduler()
+    count_line_errors(unit, 1, 0xFFFF)
+    count_line_errors(unit, 1, 1)
+    assert unit.access_line_errors(1) == 0x1FFFF
+    assert unit.access_line_errors(1) == 0
+
+
+def test_access_in_cycle_of_error_at_0xffff():
+    unit = line_error_scheduler()
+    count_line_errors(unit, 3, 0xFFFF)
+    assert unit.access_line_errors(3, line_error=True) == 0xFFFF
+    assert unit.access_line_errors(3) == 1
+
+    count_line_errors(unit, 3, 0x10000)
+    assert unit.access_line_errors(3, line_error=True) == 0x1FFFF
+    assert unit.access_line_errors(3) == 1
+
+
+def test_dropped_stripes_past_0xffff_set_overflow():
+    unit = line_error_scheduler()
+    count_line_errors(unit, 0, 0xFFFE)
+    for line in range(10):
+        unit.line_done(0, 0, 0, line)
+
+    # an early line 0 counts once and drops stripes 0 to 2
+    unit.line_done(0, 0, 1, 0)
+    assert unit.access_line_errors(0) == 0x1FFFF
+
+
+def test_heads_count_apart():
+    unit = line_error_scheduler()
+    count_line_errors(unit, 0, 0x10000)
+    count_line_errors(unit, 1, 3)
+    assert unit.access_line_errors(1) == 3
+    assert unit.access_line_errors(0) == 0x1FFFF
+
+
 def test_address_set_from_frame_bit():
     heads = [HeadConfig(width_tiles=1, height=9, in_base=(0x1000, 0x9000), out_base=(0x2000, 0xA000))]
     descriptors = frame_lines(0, 4, 9, 0) + frame_lines(0, 5, 9, 20)

@@ -42,6 +42,35 @@ head is high, and it stops at 0xFFFF. The flag is set in the cycle after a
 access cycle loads the counter with 1 instead and leaves the flag clear, also
 when it finds the counter at 0xFFFF.
 
+Revision cells
+~~~~~~~~~~~~~~
+
+``ID`` reads ``{BLOCK_CODE, FULL_REVISION, metal_revision}``: the block code
+0x535453 and the full-layer revision 2 are constants of the read
+multiplexer, and the four metal-revision bits come from four revision cells.
+Each cell (``sts_revision_bit``, instance ``g_metal_revision[i].u_revision_bit``)
+holds one ``TIEHIx1_ASAP7_75t_R`` (``u_tie_high``) and one
+``TIELOx1_ASAP7_75t_R`` (``u_tie_low``). The bit's net is taken from the tie
+of its value, given by ``METAL_REVISION`` in ``sts_regs``, and the output of
+the other tie is left open. Both ties carry ``keep``, so synthesis neither
+removes the open one nor folds the bit into the read logic. The placement
+stage marks the eight ties and the four bit nets dont_touch before the tie
+repair, which would otherwise give the load a new tie of its own, and then
+places each pair beside the bit's load in the read multiplexer.
+
+A metal revision flips a bit by moving the bit's net from the output of one
+tie of its pair to the output of the other, on metal and via layers only, and
+``METAL_REVISION`` changes with it in the RTL. No cell is added, removed,
+moved or resized, and no spare cell is used. Sign-off judges such a change
+with ``frozen`` (base layers, ports, pins and outline unchanged), ``equiv``
+(the final netlist against the netlist synthesized from the changed RTL) and
+``rtl`` (the final netlist against the changed RTL), besides the routing,
+DRC, LVS and timing checks of every release. The project's revision check
+(``make check-revision``) reads the synthesized netlist and the placed design
+and fails unless each bit is driven by its own pair's tie of the value in
+``METAL_REVISION``, both ties are present and the pair lies within 5 um of the
+bit's load.
+
 Ports
 ~~~~~
 
@@ -79,11 +108,14 @@ line_last       in  4x13      ``QUEUE`` bits 28:16
 line_error      in  4         one count a cycle for ``LINE_ERRORS``
 =============== === ========= ======================================================
 
-Changes in release 1.3
-~~~~~~~~~~~~~~~~~~~~~~
+Change history
+~~~~~~~~~~~~~~
+
+Release 2.0 adds the revision cells and splits ``ID``'s low byte into a
+full-layer and a metal revision, so ``ID`` reads 0x53545320. Releases 1.0 to
+1.3 read a constant ``ID_VALUE``.
 
 Release 1.3 adds ``line_overflow`` and clears ``LINE_ERRORS`` on any access.
 In releases 1.0 to 1.2 the clear term included ``write``, so only a write
 cleared the counter, a count in the cycle of that write was lost and bit 16
-read as zero. ``ID_VALUE`` is 0x53545302 from release 1.3 on, 0x53545301
-before.
+read as zero. ``ID_VALUE`` is 0x53545302 in release 1.3, 0x53545301 before.
