@@ -12,7 +12,12 @@ package sts_tb_pkg;
   localparam int ROW_BYTES_OUT = 512;
   localparam int HEADS = 4;
   localparam logic [7:0] NODE = 8'h10;
-  localparam logic [31:0] ID_VALUE = 32'h5354_5301;
+  localparam logic [31:0] ID_VALUE = 32'h5354_5320;
+  localparam logic [23:0] BLOCK_CODE = 24'h53_5453;
+  localparam logic [3:0] FULL_LAYER_REVISION = 4'd2;
+  localparam logic [3:0] METAL_REVISION = 4'd0;
+  localparam logic [31:0] LINE_COUNT_MAX = 32'h0000_FFFF;
+  localparam logic [31:0] LINE_OVERFLOW = 32'h0001_0000;
 
   // register map
   localparam logic [15:0] REG_ID = 16'h000;
@@ -39,6 +44,29 @@ package sts_tb_pkg;
 
   function automatic logic [15:0] head_register(int head, int offset);
     return 16'h010 + 16'(16 * head) + 16'(offset);
+  endfunction
+
+  // LINE_ERRORS after a number of line errors since its last access
+  function automatic logic [31:0] line_errors_value(int count);
+    if (count > int'(LINE_COUNT_MAX)) begin
+      return LINE_OVERFLOW | LINE_COUNT_MAX;
+    end
+    return 32'(count);
+  endfunction
+
+  // fields of an ID reading that differ from this release's
+  function automatic string id_field_faults(logic [31:0] id);
+    string faults = "";
+    if (id[31:8] !== BLOCK_CODE) begin
+      faults = {faults, $sformatf(", block code %h, expected %h", id[31:8], BLOCK_CODE)};
+    end
+    if (id[7:4] !== FULL_LAYER_REVISION) begin
+      faults = {faults, $sformatf(", full-layer revision %0d, expected %0d", id[7:4], FULL_LAYER_REVISION)};
+    end
+    if (id[3:0] !== METAL_REVISION) begin
+      faults = {faults, $sformatf(", metal revision %0d, expected %0d", id[3:0], METAL_REVISION)};
+    end
+    return faults;
   endfunction
 
   // writable bits of head registers

@@ -127,6 +127,18 @@
     end
   endtask
 
+  function automatic void check_id(logic [31:0] id);
+    if (id !== ID_VALUE) begin
+      fail($sformatf("ID reads %h, expected %h%s", id, ID_VALUE, id_field_faults(id)));
+    end
+  endfunction
+
+  task automatic id_expect();
+    logic [31:0] id;
+    reg_read(REG_ID, id);
+    check_id(id);
+  endtask
+
   // configuration
   function automatic longint unsigned standard_in_base(int head, int set);
     return 64'h10_0000_0000 + 64'h1_0000_0000 * longint'(head) + 64'h0_4000_0000 * longint'(set) + 64'h0_0012_3460;
@@ -211,6 +223,13 @@
     end
   endtask
 
+  // lines past every frame, counted and ignored, one a qtr_clk cycle
+  task automatic send_line_errors(int head, int count);
+    for (int i = 0; i < count; i++) begin
+      line_queue.push_back(line_descriptor(head, 0, 16'hFFFF));
+    end
+  endtask
+
   task automatic queue_pause(int qtr_cycles);
     line_queue.push_back(line_pause(qtr_cycles));
   endtask
@@ -282,7 +301,8 @@
     check_coverage();
     for (int head = 0; head < HEADS; head++) begin
       if (head_enabled[head] && line_errors_exact[head]) begin
-        reg_expect(head_register(head, LINE_ERRORS), line_errors[head], 32'h0000_FFFF);
+        reg_expect(head_register(head, LINE_ERRORS), line_errors_value(line_errors[head]));
+        line_errors[head] = 0;
       end
     end
     reg_read(REG_STATUS, status);

@@ -203,6 +203,94 @@
     end_checks();
   endtask
 
+  // polling reads while a line error arrives in every qtr_clk cycle
+  // every access meets an error, so the reads must add up to the errors sent
+  task automatic poll_line_errors(int head, int count);
+    logic [31:0] data;
+    longint previous;
+    longint first;
+    longint started[$];
+    longint ended[$];
+    int total = 0;
+    int reads_in_stream = 0;
+    previous = last_accept_qtr[head];
+    send_line_errors(head, count);
+    wait (last_accept_qtr[head] != previous);
+    first = last_accept_qtr[head];
+    while (line_queue.size() > 0) begin
+      started.push_back(qtr_count);
+      reg_read(head_register(head, LINE_ERRORS), data);
+      ended.push_back(qtr_count);
+      if (data[31:16] != 0) begin
+        fail($sformatf("LINE_ERRORS of head %0d reads %h below saturation", head, data));
+      end
+      total += int'(data[15:0]);
+    end
+    wait_lines_sent();
+    reg_read(head_register(head, LINE_ERRORS), data);
+    total += int'(data[15:0]);
+    line_errors[head] = 0;
+
+    if (last_accept_qtr[head] - first != longint'(count - 1)) begin
+      fail($sformatf("%0d line errors took %0d qtr_clk cycles, not one a cycle", count,
+                     last_accept_qtr[head] - first + 1));
+    end
+    foreach (started[i]) begin
+      if (started[i] >= first + 8 && ended[i] + 8 <= last_accept_qtr[head]) begin
+        reads_in_stream++;
+      end
+    end
+    if (reads_in_stream < 16) begin
+      fail($sformatf("only %0d reads of LINE_ERRORS fell inside the stream of line errors", reads_in_stream));
+    end
+    if (total != count) begin
+      fail($sformatf("%0d reads of LINE_ERRORS in line-error cycles returned %0d of %0d errors",
+                     started.size() + 1, total, count));
+    end
+  endtask
+
+  // read at 0xFFFF with OVERFLOW set, in a stream of line errors
+  // the error of the access cycle finds the count at 0xFFFF, and must still start the new count with
+  // OVERFLOW clear
+  task automatic overflow_in_event_cycle(int head, int count);
+    logic [31:0] data;
+    longint previous;
+    longint first;
+    longint started;
+    longint ended;
+    int low;
+    int high;
+    send_line_errors(head, 65535);
+    wait_lines_sent();
+    previous = last_accept_qtr[head];
+    send_line_errors(head, count);
+    wait (last_accept_qtr[head] != previous);
+    first = last_accept_qtr[head];
+    repeat (16) @(posedge qtr_clk_out);
+    started = qtr_count;
+    reg_read(head_register(head, LINE_ERRORS), data);
+    ended = qtr_count;
+    if (data != (LINE_OVERFLOW | LINE_COUNT_MAX)) begin
+      fail($sformatf("LINE_ERRORS of head %0d reads %h at saturation, expected %h", head, data,
+                     LINE_OVERFLOW | LINE_COUNT_MAX));
+    end
+    wait_lines_sent();
+    if (last_accept_qtr[head] - first != longint'(count - 1) || ended + 8 > last_accept_qtr[head]) begin
+      fail("line errors did not arrive in every qtr_clk cycle around the read");
+    end
+
+    // new count from the access cycle on, allowing 8 cycles for the descriptor path ahead of the count
+    low = count - int'(ended - first) - 1;
+    high = count - int'(started - first) + 9;
+    reg_read(head_register(head, LINE_ERRORS), data);
+    if (data[31:16] != 0 || int'(data[15:0]) < low || int'(data[15:0]) > high) begin
+      fail($sformatf("LINE_ERRORS of head %0d reads %h after the read at 0xFFFF, expected %0d to %0d",
+                     head, data, low, high));
+    end
+    reg_expect(head_register(head, LINE_ERRORS), 0);
+    line_errors[head] = 0;
+  endtask
+
   // line-done errors and a full stripe queue
   task automatic test_lines();
     logic [31:0] queue;
@@ -247,6 +335,10 @@
     reg_write(head_register(1, LINE_ERRORS), 32'h0000_FFFF);
     line_errors[1] = 0;
     reg_expect(head_register(1, LINE_ERRORS), 0);
+
+    // accesses in line-error cycles
+    poll_line_errors(1, 1000);
+    overflow_in_event_cycle(1, 200);
 
     // stripe queue full behind a stalled feed
     feed_stall = 1;
@@ -293,7 +385,7 @@
     power_up();
 
     // reset values
-    reg_expect(REG_ID, ID_VALUE);
+    id_expect();
     reg_expect(REG_CTRL, 0);
     reg_expect(REG_TILE_COST, 0);
     reg_expect(REG_STATUS, 0);
@@ -336,7 +428,7 @@
         fail($sformatf("write to read-only register %h: error %b cut %b", read_only[i], error, cut));
       end
     end
-    reg_expect(REG_ID, ID_VALUE);
+    id_expect();
     reg_expect(REG_STATUS, 0);
     reg_expect(head_register(0, CREDIT), 7);
     reg_expect(head_register(3, CREDIT), 0);
@@ -384,7 +476,7 @@
     // busy mailbox
     refused = probes_refused;
     probe_armed = 1;
-    reg_expect(REG_ID, ID_VALUE);
+    id_expect();
     if (probes_refused != refused + 1) begin
       fail("request behind a busy mailbox was not retried");
     end
@@ -400,7 +492,20 @@
     commit_plans();
     wait_lines_sent();
     reg_expect(head_register(1, LINE_ERRORS), 300);
+    reg_expect(head_register(1, LINE_ERRORS), 0);
+    send_line_errors(1, 7);
+    wait_lines_sent();
     reg_write(head_register(1, LINE_ERRORS), 32'hFFFF_FFFF);
+    reg_expect(head_register(1, LINE_ERRORS), 0);
+    send_line_errors(1, 3);
+    wait_lines_sent();
+    reg_write(head_register(1, LINE_ERRORS), 32'h0000_0000);
+    reg_expect(head_register(1, LINE_ERRORS), 0);
+
+    // a count of 65,535 reads without OVERFLOW
+    send_line_errors(1, 65535);
+    wait_lines_sent();
+    reg_expect(head_register(1, LINE_ERRORS), LINE_COUNT_MAX);
     reg_expect(head_register(1, LINE_ERRORS), 0);
     line_errors[1] = 0;
     reg_expect(head_register(1, QUEUE), {3'b0, 13'd6, 16'h0000}, 32'h1FFF_000F);
@@ -453,6 +558,11 @@
     ready_through_reset = 1;
     read_error_tiles = '{0, 2};
     power_up();
+
+    // head 3 holds OVERFLOW into the reset
+    send_line_errors(3, 65536);
+    wait_lines_sent();
+
     for (int head = 0; head < HEADS; head++) begin
       configure_head(head, 512, 224);
     end
@@ -473,8 +583,9 @@
     serial = tiles.size();
     read_error_tiles = '{serial + 1, serial + 4};
     line_queue.push_back(line_descriptor(0, 0, 0));
-    reg_expect(REG_ID, ID_VALUE);
+    id_expect();
     reg_expect(REG_CTRL, 0);
+    reg_expect(head_register(3, LINE_ERRORS), 0);
     wait_lines_sent();
 
     for (int head = 0; head < HEADS; head++) begin
@@ -495,8 +606,10 @@
   // resets during register accesses
   task automatic test_reset_ring();
     logic [31:0] data;
+    logic [31:0] remaining;
     bit error;
     bit cut;
+    int lost;
     moderate_traffic();
     power_up();
     configure_head(0, 512, 112);
@@ -510,8 +623,10 @@
       fork
         begin
           ring_access(0, REG_ID, '0, data, error, cut);
-          if (!cut && (error || data != ID_VALUE)) begin
-            fail($sformatf("read of ID around a ring reset returned %h error %b", data, error));
+          if (!cut && error) begin
+            fail($sformatf("read of ID around a ring reset returned %h with the error bit", data));
+          end else if (!cut) begin
+            check_id(data);
           end
         end
         begin
@@ -529,6 +644,44 @@
       repeat ($urandom_range(300, 20)) @(posedge core_clk);
     end
     wait_tiles_done();
+
+    // LINE_ERRORS reads cut by a ring reset
+    // a reset that stops the request before its access leaves the count, and one after the access
+    // loses it, which some delay must show
+    lost = 0;
+    for (int delay = 0; delay < 6; delay++) begin
+      send_line_errors(2, 5);
+      wait_lines_sent();
+      fork
+        ring_access(0, head_register(2, LINE_ERRORS), '0, data, error, cut);
+        begin
+          wait (ring_state == RING_TAKEN);
+          repeat (delay) @(posedge ring_clk);
+          ring_reset(8);
+        end
+      join
+      reg_read(head_register(2, LINE_ERRORS), remaining);
+      if (!cut && (error || data != 5 || remaining != 0)) begin
+        fail($sformatf("LINE_ERRORS read around a ring reset returned %h error %b, then %h", data, error,
+                       remaining));
+      end else if (cut && remaining == 0) begin
+        lost++;
+      end else if (cut && remaining != 5) begin
+        fail($sformatf("LINE_ERRORS reads %h after a read cut by a ring reset, expected 0 or 5", remaining));
+      end
+    end
+    if (lost == 0) begin
+      fail("no ring reset cut a read of LINE_ERRORS after its access");
+    end
+
+    // OVERFLOW held through idle cycles and a ring reset
+    send_line_errors(2, 65536);
+    wait_lines_sent();
+    repeat (50) @(posedge qtr_clk_out);
+    ring_reset(8);
+    repeat (50) @(posedge qtr_clk_out);
+    reg_expect(head_register(2, LINE_ERRORS), LINE_OVERFLOW | LINE_COUNT_MAX);
+    reg_expect(head_register(2, LINE_ERRORS), 0);
 
     // rst_n with a request in the mailbox
     fork
@@ -548,7 +701,7 @@
       fail("request in the mailbox at rst_n was not answered with retry");
     end
     core_reset(32);
-    reg_expect(REG_ID, ID_VALUE);
+    id_expect();
     reg_write(head_register(1, DEADLINE), 32'h0BAD_F00D);
     reg_expect(head_register(1, DEADLINE), 32'h0BAD_F00D);
 
@@ -595,7 +748,7 @@
       commit_plans();
       repeat ($urandom_range(9000, 3000)) @(posedge core_clk);
       both_reset(phase);
-      reg_expect(REG_ID, ID_VALUE);
+      id_expect();
       wait_lines_sent();
     end
     configure_head(0, 256, 112);
