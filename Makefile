@@ -256,6 +256,7 @@ include eco/sources.mk
 include eco/base.mk
 include flow/eco_metal.mk
 include flow/power.mk
+include flow/revision.mk
 
 # hold slack lost from the global routes to the routed wires, which sets the hold margins in flow/settings.tcl
 hold-loss: $(BUILD)/global_route.odb $(BUILD)/route.odb

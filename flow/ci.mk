@@ -18,4 +18,4 @@ ci-model:
 
 ci-flow: $(BUILD)/place.odb
 	signoff run signoff/sts.toml --early $(BUILD)/place.odb -j 4 --out build/signoff/ci_early
-	$(MAKE) check-floorplan check-floorplan-case
+	$(MAKE) check-floorplan check-floorplan-case check-revision check-revision-case
