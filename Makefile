@@ -215,12 +215,8 @@ views-commit: $(BUILD)/views/sts.lef
 layout-picture-final: $(BUILD)/final.odb
 	openroad -python scripts/layout_picture.py $(BUILD)/final.odb doc/layout.png
 
-# The whole flow to GDS, then sign-off and the project's own checks, for release 1.2 and for the metal-only
-# change of release 1.3 on its database. With make -j 2 the two run side by side.
-.PHONY: signoff-base
-signoff: signoff-base metal-eco-signoff
-
-signoff-base: $(BUILD)/final.gds $(BUILD)/views/sts.lef
+# the whole flow to GDS, then sign-off and the project's own checks
+signoff: $(BUILD)/final.gds $(BUILD)/views/sts.lef
 	signoff run signoff/sts.toml -j 8
 	$(MAKE) own-checks
 
@@ -252,8 +248,7 @@ clean-flow:
 
 FORCE:
 include flow/ci.mk
-include eco/sources.mk
-include eco/base.mk
+include flow/eco_base.mk
 include flow/eco_metal.mk
 include flow/power.mk
 include flow/revision.mk

@@ -1,7 +1,12 @@
-# release 1.3: the metal-only change on release 1.2's final database, one database a stage
+# A metal-only change on a signed-off full-layer database, one database a stage. The change is a Tcl script
+# (ECO_PATCH) that reads ECO_BASE and writes ECO_PATCHED, the nets whose pins it changed (ECO_NETS) and the
+# spares it used (the same name with .spares). ECO_EXTRA_NETS may name nets to route again beside them.
 
 ECO_BUILD ?= build/sts_eco
 ECO_CHECKS ?= build/checks_eco
+ECO_VIEWS ?= eco/views
+ECO_EXTRA_NETS ?=
+ECO_SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(ECO_CONFIG)))
 ECO_MODES := func shift
 ECO_CORNERS := slow typical fast
 
@@ -22,22 +27,24 @@ define timed
 endef
 
 # the change on the base that the fingerprint holds
-$(ECO_BUILD)/patch.hash: flow/eco_metal_patch.tcl $(BUILD)/final.odb $(ECO_BUILD)/base/check.txt FORCE
+$(ECO_BUILD)/patch.hash: $(ECO_PATCH) $(BUILD)/final.odb $(ECO_BUILD)/base/check.txt FORCE
+	$(if $(ECO_PATCH),,$(error ECO_PATCH must name the change's patch script))
 	$(call hash)
 
 $(ECO_BUILD)/patched.odb: $(ECO_BUILD)/patch.hash
 	rm -f $@ $(ECO_BUILD)/stage_times.txt
 	$(call timed,patch,ECO_BASE=$(BUILD)/final.odb ECO_PATCHED=$@ ECO_NETS=$(ECO_BUILD)/patched.nets \
-	  $(OPENROAD) flow/eco_metal_patch.tcl 2>&1 | tee $(ECO_BUILD)/patch.log)
+	  $(OPENROAD) $(ECO_PATCH) 2>&1 | tee $(ECO_BUILD)/patch.log)
 	$(call written,$@)
 
-# the nets whose pins changed and those moved for the clock net's path, every other wire held
-$(ECO_BUILD)/route.hash: flow/eco_metal_route.tcl flow/eco_metal_round.tcl flow/settings.tcl eco/clock_nets.txt $(ECO_BUILD)/patched.odb FORCE
+# the nets whose pins changed and the extra ones, every other wire held
+$(ECO_BUILD)/route.hash: flow/eco_metal_route.tcl flow/eco_metal_round.tcl flow/eco_metal_check.tcl flow/settings.tcl \
+  $(ECO_EXTRA_NETS) $(ECO_BUILD)/patched.odb FORCE
 	$(call hash)
 
 $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/route.hash
 	rm -f $@
-	grep -v '^#' eco/clock_nets.txt | cat $(ECO_BUILD)/patched.nets - | sort -u > $(ECO_BUILD)/routed.nets
+	cat $(ECO_BUILD)/patched.nets $(ECO_EXTRA_NETS) | grep -v '^#' | sort -u > $(ECO_BUILD)/routed.nets
 	$(call timed,route,ECO_DB_IN=$(ECO_BUILD)/patched.odb ECO_NETS=$(ECO_BUILD)/routed.nets ECO_DB_OUT=$@ \
 	  $(OPENROAD) flow/eco_metal_route.tcl 2>&1 | tee $(ECO_BUILD)/route.log)
 	$(call written,$@)
@@ -69,7 +76,7 @@ $(ECO_BUILD)/timing.txt: $(ECO_BUILD)/final.odb flow/eco_metal_timing.tcl
 	mv $@.new $@
 	cat $@
 
-# release 1.3's views, from the unchanged view script; the abstract must equal release 1.2's
+# views from the unchanged view script; the abstract must equal the base's
 $(ECO_BUILD)/views/sts.lef: flow/views.tcl constraints/func.sdc constraints/top.sdc scripts/boundary_timing.py \
   $(ECO_BUILD)/final.odb
 	mkdir -p $(ECO_BUILD)/views
@@ -80,21 +87,46 @@ $(ECO_BUILD)/views/sts.lef: flow/views.tcl constraints/func.sdc constraints/top.
 	python3 scripts/boundary_timing.py --views $(ECO_BUILD)/views --out $(ECO_BUILD)/boundary | tee $(ECO_BUILD)/boundary/boundary.txt
 
 metal-eco-views-commit: $(ECO_BUILD)/views/sts.lef
-	mkdir -p eco/views
-	rm -f eco/views/sts_*.lib eco/views/sts_*.sdc
-	cp $(ECO_BUILD)/views/sts_*.lib $(ECO_BUILD)/views/sts_*.sdc eco/views/
+	mkdir -p $(ECO_VIEWS)
+	rm -f $(ECO_VIEWS)/sts_*.lib $(ECO_VIEWS)/sts_*.sdc
+	cp $(ECO_BUILD)/views/sts_*.lib $(ECO_BUILD)/views/sts_*.sdc $(ECO_VIEWS)/
 
 metal-eco-layout-picture: $(ECO_BUILD)/final.odb
 	openroad -python scripts/layout_picture.py $(ECO_BUILD)/final.odb doc/layout.png $(ECO_BUILD)/patched.spares
 
-# sign-off of release 1.3, then the project's own checks on its database
-metal-eco-signoff: metal-eco $(ECO_BUILD)/synth.v
-	signoff run signoff/sts_eco.toml -j 8
+# sign-off of the change (ECO_CONFIG), then the project's own checks on its database
+metal-eco-signoff: metal-eco
+	$(if $(ECO_CONFIG),,$(error ECO_CONFIG must name the change's sign-off configuration))
+	signoff run $(ECO_CONFIG) -j 8
 	$(MAKE) --no-print-directory metal-eco-own-checks
 
-# The placement is release 1.2's, which its own floorplan check holds, and sign-off's frozen check holds the
-# ECO to it.
+# The placement is the base's, which its own floorplan check holds, and sign-off's frozen check holds the
+# change to it.
 metal-eco-own-checks:
 	$(MAKE) --no-print-directory -f flow/checks.mk scan-shift reset-x clock-report slvt-share hold-cells random-start \
-	  check-spares check-spares-used-case BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) SIGNOFF_OUT=build/signoff/sts-eco \
+	  check-spares check-spares-used-case BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) \
+	  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 	  SPARES_REFERENCE=$(BUILD)/place.odb SPARES_USED=$(ECO_BUILD)/patched.spares
+
+# the checker round must report a ground stub planted beside a rerouted net, and nothing on the routed copy
+ECO_CASE_DB ?= $(ECO_BUILD)/final.odb
+ECO_CASE_NETS ?= $(ECO_BUILD)/routed.nets
+
+.PHONY: eco-check-case eco-route-case
+
+eco-check-case: $(ECO_CASE_DB)
+	mkdir -p $(ECO_BUILD)/case
+	ECO_CASE_DB_IN=$(ECO_CASE_DB) ECO_CASE_NETS=$(ECO_CASE_NETS) ECO_CASE_DIR=$(ECO_BUILD)/case \
+	  $(OPENROAD) tests/cases/eco_check_violation.tcl 2>&1 | tee $(ECO_BUILD)/case/planted.log
+	ECO_DB=$(ECO_BUILD)/case/routed.odb ECO_NETS=$(ECO_BUILD)/case/planted.nets \
+	  ECO_MARKERS=$(ECO_BUILD)/case/routed_markers.txt $(OPENROAD) flow/eco_metal_check.tcl > $(ECO_BUILD)/case/routed_check.log 2>&1
+	test ! -s $(ECO_BUILD)/case/routed_markers.txt
+	ECO_DB=$(ECO_BUILD)/case/planted.odb ECO_NETS=$(ECO_BUILD)/case/planted.nets \
+	  ECO_MARKERS=$(ECO_BUILD)/case/planted_markers.txt $(OPENROAD) flow/eco_metal_check.tcl > $(ECO_BUILD)/case/planted_check.log 2>&1
+	grep -wF -f $(ECO_BUILD)/case/planted.nets $(ECO_BUILD)/case/planted_markers.txt
+
+# the route stage must stop on a net list that names a net missing from the database
+eco-route-case: $(ECO_CASE_DB)
+	mkdir -p $(ECO_BUILD)/case
+	$(call expect_failure,ECO_DB_IN=$(ECO_CASE_DB) ECO_NETS=tests/cases/eco_nets_unknown.txt ECO_DB_OUT=$(ECO_BUILD)/case/unknown.odb \
+	  $(OPENROAD) flow/eco_metal_route.tcl,$(ECO_BUILD)/case/unknown_nets.log,FLW-0051.*sts_no_such_net is no net)

@@ -359,7 +359,7 @@ def main():
         command = commands.add_parser(name)
         command.add_argument("--odb", required=True)
         command.add_argument("--gds", required=True)
-        command.add_argument("--fingerprint", default="eco/base_fingerprint.txt")
+        command.add_argument("--fingerprint", required=True)
         command.add_argument("--work", help="folder for the dumps and logs")
         command.add_argument("--kit", default=KIT)
         command.add_argument("--jobs", type=int, default=4)

@@ -103,6 +103,14 @@ fails = "bench"
 patch = "tests/cases/tile_switch_nine_cycles.patch"
 fails = "bench:run/test=split4k"
 
+[[fault]]
+patch = "tests/cases/line_errors_access_cycle_lost.patch"
+fails = "bench:run/test=lines"
+
+[[fault]]
+patch = "tests/cases/revision_bit_wrong_tie.patch"
+fails = "bench"
+
 [[rebuilt]]
 committed = "views/sts.lef"
 built = "build/sts/views/sts.lef"

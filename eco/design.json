@@ -1,91 +1,0 @@
-{
-  "top": "sts",
-  "files": [
-    "build/sts_eco/src/rtl/sts_pkg.sv",
-    "build/sts_eco/src/rtl/sts_sync.sv",
-    "build/sts_eco/src/rtl/sts_clock_gate.sv",
-    "build/sts_eco/src/rtl/sts_sram_256x128.sv",
-    "build/sts_eco/src/rtl/sts_xfer_queue.sv",
-    "build/sts_eco/src/rtl/sts_clocks.sv",
-    "build/sts_eco/src/rtl/sts_ring_node.sv",
-    "build/sts_eco/src/rtl/sts_regs.sv",
-    "build/sts_eco/src/rtl/sts_sched.sv",
-    "build/sts_eco/src/rtl/sts_fetch.sv",
-    "build/sts_eco/src/rtl/sts_linebank.sv",
-    "build/sts_eco/src/rtl/sts_feed.sv",
-    "build/sts_eco/src/rtl/sts_stitch.sv",
-    "build/sts_eco/src/rtl/sts.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "ring_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "ring_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "sts_tb",
-    "files": [
-      "build/sts_eco/src/tb/sts_tb_pkg.sv",
-      "build/sts_eco/src/tb/sts_tb.sv"
-    ],
-    "inc": [
-      "build/sts_eco/src/tb"
-    ],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=backpressure",
-      "+test=edges",
-      "+test=split4k",
-      "+test=errors",
-      "+test=lines",
-      "+test=regs",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=gaps",
-      "+test=sched"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/sts_eco/src/model/sts_model.py",
-  "macros": [
-    "fakeram_256x128"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_feed_busy_pct",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
