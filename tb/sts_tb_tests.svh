@@ -336,6 +336,15 @@
     line_errors[1] = 0;
     reg_expect(head_register(1, LINE_ERRORS), 0);
 
+    // credit beside a last line above 255
+    set_credit(0, 16'h01D3, 16'h02A5);
+    set_credit(1, 16'h0A5A, 16'h0A5A);
+    repeat (2200) @(posedge qtr_clk_out);
+    reg_expect(head_register(0, QUEUE), {3'b0, 13'd20, 16'h0000}, 32'h1FFF_000F);
+    reg_expect(head_register(1, QUEUE), {3'b0, 13'd299, 16'h0000}, 32'h1FFF_000F);
+    reg_expect(head_register(0, CREDIT), 32'h0000_02A5);
+    reg_expect(head_register(1, CREDIT), 32'h0000_0A5A);
+
     // accesses in line-error cycles
     poll_line_errors(1, 1000);
     overflow_in_event_cycle(1, 200);
@@ -378,6 +387,7 @@
     bit error;
     bit cut;
     int refused;
+    int counts[HEADS];
     logic [15:0] read_only[$];
     logic [15:0] unmapped[$];
     ring_foreign_pct = 30;
@@ -508,6 +518,29 @@
     reg_expect(head_register(1, LINE_ERRORS), LINE_COUNT_MAX);
     reg_expect(head_register(1, LINE_ERRORS), 0);
     line_errors[1] = 0;
+
+    // odd counts on every head, one of them past 256
+    for (int head = 0; head < HEADS; head++) begin
+      if (head != 1) begin
+        configure_head(head, 256, 112);
+      end
+    end
+    set_heads(4'hF);
+    counts = '{257, 45, 99, 301};
+    for (int head = 0; head < HEADS; head++) begin
+      send_line_errors(head, counts[head]);
+    end
+    wait_lines_sent();
+    for (int head = 0; head < HEADS; head++) begin
+      if (line_errors[head] != counts[head]) begin
+        fail($sformatf("line model counted %0d errors on head %0d, expected %0d", line_errors[head], head,
+                       counts[head]));
+      end
+      reg_expect(head_register(head, LINE_ERRORS), counts[head]);
+      reg_expect(head_register(head, LINE_ERRORS), 0);
+      line_errors[head] = 0;
+    end
+
     reg_expect(head_register(1, QUEUE), {3'b0, 13'd6, 16'h0000}, 32'h1FFF_000F);
     set_heads(4'h0);
 
