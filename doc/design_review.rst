@@ -6,9 +6,11 @@ requirements and the plan, and who reported only faults that they could show
 with a failing case. Findings R1 to R15 come from that review. Findings S1 to
 S5 come from a second review of the revised plan, R16 to R20 from a review
 of the plan of release 1.2 (clock gating, hold cells at their cause and spare
-cells), and R21 to R25 from a review of the plan of release 1.3 (the
-metal-only change of ``LINE_ERRORS`` and ``ID``). Every fix is part of the specification, and every finding is covered
-by a testbench run or a layout or timing check. The testbench runs are named
+cells), R21 to R25 from a review of the plan of release 1.3 (the
+metal-only change of ``LINE_ERRORS`` and ``ID``), and R26 to R30 from a review of the plan of release 2.0
+(the 1.1 GHz grade, its source and the revision cells). Every fix is part of the specification. Every
+finding is covered by a testbench run or a layout or timing check, except R26 to R28 and the trial flip
+of R29, which belong to the layout of release 2.0 and have not been run. The testbench runs are named
 workload, backpressure, edges, split4k, errors, lines, regs, reset_core,
 reset_ring, reset_both, gaps and sched.
 
@@ -255,21 +257,83 @@ reset_ring, reset_both, gaps and sched.
      - Release 1.2's survivor stays listed for the ECO's configuration with that reason, and no test is
        claimed for it.
      - ECO mutants check, with the survivor in ``signoff/pending``
+   * - R26
+     - serious
+     - The feed's ready input path uses 474 ps with setup and the capture clock's offset, 109 ps of it
+       in two hold cells on the shared trunk, so it keeps about +7 ps at 0.909 ns, below the grade's
+       +20 ps goal, and SLVT swaps cannot remove hold cells.
+     - Hold repair on the ready input's branches, not its trunk, the feed's output registers clocked
+       later within the port rule, and SLVT after that.
+     - Layout of release 2.0: placed timing at 0.909 ns, port-path slack per interface, hold at FF
+       (not run yet)
+   * - R27
+     - serious
+     - Every ``half_clk`` port keeps its 0.9 ns budget while the period shrinks by 182 ps, and the
+       read response (``rd_axi_rvalid`` to the fetch unit's error register, 841 ps) falls from
+       +199 ps to about +22 ps.
+     - The read response is registered before the error and row logic, with RREADY lowered one queue
+       entry earlier, and the ``half_clk`` port paths join the list read at placement.
+     - Layout of release 2.0: port-path slack at placement, and the bench's errors and backpressure
+       runs on any RTL change it makes (not run yet)
+   * - R28
+     - serious
+     - Resizing the outline at a starting utilization of 52.5% to 55.5% gains 61 um2 at 54%, the next
+       step breaks the 44,000 um2 goal, and any resize moves the pins, so release 2.0 would no longer
+       drop in.
+     - The outline and pins stay, synthesis works to the area budget, and the floorplan stage stops
+       above 55.5%.
+     - Layout of release 2.0: size and floorplan checks in CI on the grade's first synthesis (not run
+       yet)
+   * - R29
+     - serious
+     - The placement's tie repair replaces each revision bit's used tie with a new one named after its
+       load and leaves the unused partner open and placed anywhere, so no pair stays beside the load for
+       a later metal revision.
+     - The eight revision ties and four bit nets are dont_touch before the tie repair, and each pair is
+       placed beside its load in the read multiplexer.
+     - ``make check-revision`` on the synthesized netlist and the placed design in CI, and
+       ``check-revision-case`` (folded bit, repaired tie, wrong tie, distant tie). The trial flip of
+       bit 0 on the routed database belongs to the layout of release 2.0 (not run yet).
+   * - R30
+     - serious
+     - The source step edits the bench while a locked bench holds release 1.2's tests and ``ID``, and
+       the RTL's author writing the bench change breaks the rule that the bench is written by someone
+       else.
+     - The bench is open for the source step, and the layout step starts from the bench that it lands.
+       The bench change is written from the interface manual apart from the RTL change. Release 1.3's planted fault moves
+       into ``signoff/sts.toml``, and a new fault takes a revision bit from the wrong tie.
+     - Sign-off lock, design, bench and faults on the source, with both faults caught by the bench
 
-Tests that the change request alters
-------------------------------------
+Tests that the register changes alter
+-------------------------------------
 
-The release 1.3 bench is a patch of the locked bench. Three expectations change because the change
-request changes them, and no other test is weakened.
+Release 1.3's bench was a patch of the locked bench, and in release 2.0 it is the bench's own code,
+written from the interface manual apart from the RTL change. Three expectations changed in release 1.3
+because its change request changed them, and they keep that form. Release 2.0 changes the ``ID``
+expectation and adds checks. No other test is weakened.
 
 ====================================== ==========================================================
 test                                   change and reason
 ====================================== ==========================================================
-``ID_VALUE`` (every ID check)          0x53545301 to 0x53545302 (item 3 of the change request)
+``ID_VALUE`` (every ID check)          0x53545301 to 0x53545302 in release 1.3 (item 3 of its
+                                       change request), then 0x53545320 in release 2.0, which
+                                       also names the wrong field (block code, full-layer or
+                                       metal revision) and fails on an unknown bit
 regs, line-error section               read, write, read 0 becomes read, read 0, 7 more errors,
                                        write, read 0, since a read now clears and the old write
-                                       met a count already at zero
+                                       met a count already at zero (release 1.3)
 end checks, ``LINE_ERRORS``            compared on bits 16 to 0 with a saturating expected value,
-                                       where bits 15 to 0 were compared before (stricter)
+                                       where bits 15 to 0 were compared before (stricter,
+                                       release 1.3)
+regs, write clear (new in 2.0)         3 errors, a write of 0, then a read of 0, so a write
+                                       clears whatever its data
+reset_ring, held flag (new in 2.0)     exactly 65,536 errors, idle cycles around a ring reset,
+                                       then 0x1FFFF and 0, so ``OVERFLOW`` sets at the boundary
+                                       and holds until the next access
+regs, odd counts (new in 2.0)          257, 45, 99 and 301 errors on heads 0 to 3, each read
+                                       exactly, so a fault in one bit of one head's increment
+                                       shows
+lines, ``CREDIT`` (new in 2.0)         ``CREDIT`` read at its maximum on two heads whose
+                                       ``QUEUE`` holds last lines 20 and 299, so a read decoded
+                                       as another register shows
 ====================================== ==========================================================
-

@@ -7,6 +7,16 @@ forwards the divided clocks to its AXI and descriptor partners. The ports and
 their behaviour are defined in the interface manual, and the internals in the
 specification. Figures below come from run release_05 unless stated otherwise.
 
+Release 2.0
+-----------
+
+Release 2.0 is the next full-layer revision, on release 1.2's outline and
+pins. Its source keeps release 1.3's ``LINE_ERRORS`` and reads ``ID``
+0x53545320, whose low byte gives the full-layer revision (2) and the metal
+revision (0) (interface manual, global registers). It is neither laid out nor
+signed off, so no view of it exists yet. Releases 1.2 and 1.3, with their
+views, are built from commit 8e9f27a.
+
 Release 1.3
 -----------
 
@@ -24,8 +34,8 @@ view                               release 1.3
 netlist (``sts.v``)                changed: 41 spare cells take on a function
 parasitics (``sts_CORNER.spef``)   changed on the rerouted nets
 timing views                       changed: ``eco/views/sts_*.lib`` and
-                                   ``eco/views/sts_*.sdc``, which the chip
-                                   level must take again
+                                   ``eco/views/sts_*.sdc`` at commit 8e9f27a,
+                                   which the chip level must take again
 GDS                                changed on the metal and via masks below
 ================================== ==============================================
 

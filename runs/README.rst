@@ -54,6 +54,8 @@ release_05   sign-off        +95.7 core_clk   0         +15.3 (FF) 0         0 (
 clock_detour route trial     not timed        not timed not judged not run   0 (router) 8,120 (55.0%)
 eco_metal_01 sign-off part   +95.7 core_clk   0         +15.3 (FF) 0         0 (deck)   8,120 (55.0%)
 release_06   sign-off        +95.7 core_clk   0         +15.3 (FF) 0         0 (deck)   8,120 (55.0%)
+source_01    placement       +4.9             0         not judged not run   not routed 7,473 (52.9%)
+source_02    function only   not timed        not timed not judged not run   not routed not built
 ============ =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from
@@ -97,3 +99,5 @@ Records
 - clock_detour.rst: why the clock net of ``clock_gate_62_clone_4`` detoured over an SRAM, and its route with every other wire held (on a copy of release_05's database).
 - eco_metal_01.rst: the release 1.3 stages on release_05's own database; slew at the slow corner and the rules against held wires (eco_metal_01).
 - release_06.rst: release 1.3, a metal-only change on release 1.2's rebuilt base, from an empty build folder, signed off with release 1.2 (release_06).
+- source_01.rst: the source of release 2.0, its function checks, extra mutant draws and the flow through placement with the revision cells (source_01).
+- source_02.rst: the function checks again, with the register unit's better tests (source_02).
