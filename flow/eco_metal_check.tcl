@@ -16,7 +16,11 @@ set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set iterator [odb::dbWirePathItr]
 dict for {name -} $rerouted {
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 88 "$name is no net of [file tail $::env(ECO_DB)]"
+  }
+  set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
@@ -63,7 +67,7 @@ foreach box $boxes {
   set rule ""
   set names {}
   foreach line [split [read [open $report]] "\n"] {
-    if {[regexp {^violation type: (\S+)} $line -> rule]} {
+    if {[regexp {^violation type: (.*\S)\s*$} $line -> rule]} {
       set names {}
     } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
       set names [lsort -unique [lmap source $sources {
