@@ -108,7 +108,8 @@ metal-eco-own-checks:
 	  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 	  SPARES_REFERENCE=$(BUILD)/place.odb SPARES_USED=$(ECO_BUILD)/patched.spares
 
-# the checker round must report a ground stub planted beside a rerouted net, and nothing on the routed copy
+# The checker round must report a ground stub planted beside a rerouted net, and one planted past a wire's
+# end under the end-of-line rule, and nothing on the routed copy.
 ECO_CASE_DB ?= $(ECO_BUILD)/final.odb
 ECO_CASE_NETS ?= $(ECO_BUILD)/routed.nets
 
@@ -124,6 +125,15 @@ eco-check-case: $(ECO_CASE_DB)
 	ECO_DB=$(ECO_BUILD)/case/planted.odb ECO_NETS=$(ECO_BUILD)/case/planted.nets \
 	  ECO_MARKERS=$(ECO_BUILD)/case/planted_markers.txt $(OPENROAD) flow/eco_metal_check.tcl > $(ECO_BUILD)/case/planted_check.log 2>&1
 	grep -wF -f $(ECO_BUILD)/case/planted.nets $(ECO_BUILD)/case/planted_markers.txt
+	mkdir -p $(ECO_BUILD)/case/end
+	ECO_CASE_KIND=end ECO_CASE_DB_IN=$(ECO_CASE_DB) ECO_CASE_NETS=$(ECO_CASE_NETS) ECO_CASE_DIR=$(ECO_BUILD)/case/end \
+	  $(OPENROAD) tests/cases/eco_check_violation.tcl 2>&1 | tee $(ECO_BUILD)/case/end/planted.log
+	ECO_DB=$(ECO_BUILD)/case/routed.odb ECO_NETS=$(ECO_BUILD)/case/end/planted.nets \
+	  ECO_MARKERS=$(ECO_BUILD)/case/end/routed_markers.txt $(OPENROAD) flow/eco_metal_check.tcl > $(ECO_BUILD)/case/end/routed_check.log 2>&1
+	test ! -s $(ECO_BUILD)/case/end/routed_markers.txt
+	ECO_DB=$(ECO_BUILD)/case/end/planted.odb ECO_NETS=$(ECO_BUILD)/case/end/planted.nets \
+	  ECO_MARKERS=$(ECO_BUILD)/case/end/planted_markers.txt $(OPENROAD) flow/eco_metal_check.tcl > $(ECO_BUILD)/case/end/planted_check.log 2>&1
+	grep -wF -f $(ECO_BUILD)/case/end/planted.nets $(ECO_BUILD)/case/end/planted_markers.txt | grep Eol
 
 # the route stage must stop on a net list that names a net missing from the database
 eco-route-case: $(ECO_CASE_DB)

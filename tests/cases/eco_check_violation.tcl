@@ -1,4 +1,3 @@
-# a copy of a routed database with a ground stub on M3 at half the minimum spacing from one rerouted signal net
 set folder $::env(ECO_CASE_DIR)
 file mkdir $folder
 file copy -force $::env(ECO_CASE_DB_IN) $folder/routed.odb
@@ -96,7 +95,19 @@ proc clear {name x0 y0 x1 y1} {
   return 1
 }
 
-# first rerouted signal net, in the list's order, with a vertical M3 segment that has a clear side
+# The stub goes beside a segment at half the minimum spacing (side), or on its track past its upper end
+# inside the end-of-line reach but beyond the minimum spacing (end), which only the end-of-line rule breaks.
+set kind [expr {[info exists ::env(ECO_CASE_KIND)] ? $::env(ECO_CASE_KIND) : "side"}]
+set end_gap [expr {round(0.025 * [$block getDbUnitsPerMicron])}]
+proc candidates {x0 y0 x1 y1} {
+  if {$::kind eq "end"} {
+    return [list [list $x0 [expr {$y1 + $::end_gap}]]]
+  }
+  set bottom [expr {($y0 + $y1 - $::length) / 2}]
+  return [list [list [expr {$x1 + $::spacing / 2}] $bottom] [list [expr {$x0 - $::spacing / 2 - $::width}] $bottom]]
+}
+
+# first rerouted signal net, in the list's order, with a vertical M3 segment that has room for the stub
 set stub {}
 foreach name [split [string trim [read [open $::env(ECO_CASE_NETS)]]] "\n"] {
   set net [$block findNet $name]
@@ -115,8 +126,8 @@ foreach name [split [string trim [read [open $::env(ECO_CASE_NETS)]]] "\n"] {
   }
   foreach segment [lsort -integer -decreasing -index 0 [lsort -unique $segments]] {
     lassign $segment - x0 y0 x1 y1
-    set bottom [expr {($y0 + $y1 - $length) / 2}]
-    foreach left [list [expr {$x1 + $spacing / 2}] [expr {$x0 - $spacing / 2 - $width}]] {
+    foreach corner [candidates $x0 $y0 $x1 $y1] {
+      lassign $corner left bottom
       if {[clear $name $left $bottom [expr {$left + $width}] [expr {$bottom + $length}]]} {
         set stub [list $name $left $bottom [expr {$left + $width}] [expr {$bottom + $length}]]
         break
@@ -139,9 +150,10 @@ lassign $stub name x0 y0 x1 y1
 set ground [odb::dbSWire_create [$block findNet VSS] ROUTED]
 odb::dbSBox_create $ground $m3 $x0 $y0 $x1 $y1 NONE $odb::dbSBox_VERTICAL
 set dbu [$block getDbUnitsPerMicron]
-puts [format "eco check case: VSS stub on M3 at (%.3f, %.3f) - (%.3f, %.3f) um, %.3f um from %s, minimum spacing %.3f um" \
+puts [format "eco check case: VSS stub on M3 at (%.3f, %.3f) - (%.3f, %.3f) um, %s of %s, minimum spacing %.3f um" \
   [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
-  [expr {$spacing / 2 / double($dbu)}] $name [expr {$spacing / double($dbu)}]]
+  [expr {$kind eq "end" ? "[format %.3f [expr {$end_gap / double($dbu)}]] um past the end" : "[format %.3f [expr {$spacing / 2 / double($dbu)}]] um beside a segment"}] \
+  $name [expr {$spacing / double($dbu)}]]
 
 write_db $folder/planted.odb
 set file [open $folder/planted.nets w]
