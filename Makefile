@@ -235,7 +235,12 @@ check-floorplan: $(BUILD)/place.odb
 # the check must fail on a placed design with a turned SRAM and a cut chain
 check-floorplan-case: $(BUILD)/place.odb
 	$(OPENROAD) tests/cases/floorplan_bad.tcl > $(BUILD)/floorplan_bad.log
-	! openroad -python scripts/check_floorplan.py $(BUILD) $(BUILD)/floorplan_bad.odb
+	! openroad -python scripts/check_floorplan.py $(BUILD) $(BUILD)/floorplan_bad.odb > $(BUILD)/floorplan_bad.txt 2>&1
+	cat $(BUILD)/floorplan_bad.txt
+	grep -q 'u_overlap2.u_macro is R0, not MY' $(BUILD)/floorplan_bad.txt
+	grep -q 'chain .* breaks after' $(BUILD)/floorplan_bad.txt
+	grep -q 'spare flop .* SE is not tied low' $(BUILD)/floorplan_bad.txt
+	grep -q 'metal-revision tie .*\[2\].u_revision_bit.u_tie_high is not dont_touch' $(BUILD)/floorplan_bad.txt
 
 early: $(BUILD)/place.odb
 	signoff run signoff/sts.toml --early $(BUILD)/place.odb --out build/signoff_early

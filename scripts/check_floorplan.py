@@ -288,6 +288,26 @@ def check_chains(block):
     return lengths
 
 
+# The metal-revision ties and their bit nets stay dont_touch, so that no later repair replaces or moves
+# the tie that a metal revision rewires.
+def check_revision_cells(block):
+    for bit in range(4):
+        for side in ("high", "low"):
+            name = f"u_regs.g_metal_revision\\[{bit}\\].u_revision_bit.u_tie_{side}"
+            inst = block.findInst(name)
+            shown = name.replace("\\", "")
+            if inst is None:
+                miss(f"metal-revision tie {shown} is missing")
+                continue
+            if not inst.isDoNotTouch():
+                miss(f"metal-revision tie {shown} is not dont_touch")
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if iterm.isOutputSignal() and net is not None and len(net.getITerms()) > 1 \
+                        and not net.isDoNotTouch():
+                    miss(f"metal-revision net {net.getName()} is not dont_touch")
+
+
 # routing and pin layers from the flow settings
 def check_settings(path):
     text = open(path).read()
@@ -313,6 +333,7 @@ def main():
         check_pins(block, srams)
     check_supply_layers(block)
     lengths = check_chains(block)
+    check_revision_cells(block)
     check_settings("flow/settings.tcl")
     print(f"starting utilization {utilization:.1f}%, chains {lengths}")
     for text in misses:

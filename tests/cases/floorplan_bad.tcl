@@ -1,5 +1,5 @@
 # the placed design with one overlap store turned away from its channel, one chain cut at a scan input and
-# one spare flop shifting on scan_en
+# one spare flop shifting on scan_en, and one metal-revision tie without dont_touch
 read_db $::env(BUILD)/place.odb
 set block [ord::get_db_block]
 
@@ -23,5 +23,7 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+[$block findInst {u_regs.g_metal_revision\[2\].u_revision_bit.u_tie_high}] setDoNotTouch 0
 
 write_db $::env(BUILD)/floorplan_bad.odb
