@@ -74,6 +74,8 @@ module sts_tb;
   int feed_stall_period = 0;
   int feed_stall_length = 0;
   bit feed_stall = 0;
+  int feed_pause_rows = 0;
+  int feed_pause_cycles = 0;
   int isp_latency = 40;
   int isp_capacity = 96;
   int ret_gap_pct = 0;
@@ -252,7 +254,7 @@ module sts_tb;
     int line = int'(descriptor[15:0]);
     int frame = int'(descriptor[31:16]);
     last_accept_qtr[head] = qtr_count;
-    if (!head_enabled[head] || height[head] == 0) begin
+    if (height[head] == 0) begin
       line_errors_exact[head] = 0;
       return;
     end
@@ -362,6 +364,11 @@ module sts_tb;
   int ar_stall = 0;
   int tiles_read = 0;
 
+  // the feed frees a row slot at the last step of the row, which its credit of five beats lets
+  // issue only after beat 28 has left the port, so row k + 40 is requested only after that beat of row k
+  longint rows_requested = 0;
+  longint rows_read_out = 0;
+
   function automatic void row_bursts(tile_c tile, int row, int part,
                                      output longint unsigned address, output int length,
                                      output int parts);
@@ -407,6 +414,13 @@ module sts_tb;
     burst.error_resp = 2'b00;
     burst.tile_end = 0;
     if (read_tile != null) begin
+      if (read_part == 0) begin
+        if (rows_requested - rows_read_out >= ROW_SLOTS) begin
+          fail($sformatf("%s row %0d requested before beat 28 of the row %0d rows earlier left the feed port",
+                         read_tile.name(), read_row, ROW_SLOTS));
+        end
+        rows_requested++;
+      end
       row_bursts(read_tile, read_row, read_part, expected_address, expected_length, parts);
       if (address != expected_address || length != expected_length) begin
         fail($sformatf("%s row %0d part %0d: read %h length %0d, expected %h length %0d",
@@ -688,6 +702,7 @@ module sts_tb;
   bit feed_waiting = 0;
   logic [98:0] feed_held = '0;
   bit feed_dropped = 0;
+  int feed_pause = 0;
   int return_gap = 0;
   longint feed_first_cycle = -1;
   longint feed_last_cycle = -1;
@@ -739,6 +754,14 @@ module sts_tb;
     beat.last = feed_row == TILE_ROWS - 1 && feed_beat == ROW_BEATS - 1;
     isp_fifo.push_back(beat);
 
+    // ready held low before beat 28 of some rows
+    if (feed_beat == 27 && feed_pause_rows > 0 && feed_row % feed_pause_rows == 0) begin
+      feed_pause = feed_pause_cycles;
+    end
+    if (feed_beat == 28) begin
+      rows_read_out++;
+    end
+
     feed_beat++;
     if (feed_beat == ROW_BEATS) begin
       feed_beat = 0;
@@ -768,6 +791,7 @@ module sts_tb;
       isp_ret_valid <= 0;
       isp_fifo.delete();
       feed_waiting = 0;
+      feed_pause = 0;
       return_gap = 0;
       if (dut_in_reset() && (isp_feed_valid || isp_ret_ready)) begin
         fail($sformatf("isp ports active in reset: isp_feed_valid %b isp_ret_ready %b",
@@ -787,7 +811,10 @@ module sts_tb;
         take_feed(isp_feed_data, isp_feed_user);
       end
       feed_dropped = !feed_dropped && chance(feed_drop_pct);
-      isp_feed_ready <= !feed_stall && !feed_dropped && isp_fifo.size() < isp_capacity;
+      isp_feed_ready <= !feed_stall && !feed_dropped && feed_pause == 0 && isp_fifo.size() < isp_capacity;
+      if (feed_pause > 0) begin
+        feed_pause--;
+      end
 
       if (isp_ret_valid && isp_ret_ready) begin
         if (isp_fifo[0].last) begin

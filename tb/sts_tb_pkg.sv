@@ -5,6 +5,7 @@ package sts_tb_pkg;
   localparam int MARGIN_ROWS = 8;
   localparam int QUEUE_STRIPES = 6;
   localparam int ROW_BEATS = 34;
+  localparam int ROW_SLOTS = 40;
   localparam int TILE_COLUMNS = 256;
   localparam int OVERLAP_COLUMNS = 16;
   localparam int CROP_COLUMNS = 8;

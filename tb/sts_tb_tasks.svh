@@ -28,6 +28,8 @@
     feed_row = 0;
     feed_beat = 0;
     done_serial = tiles.size();
+    rows_requested = 0;
+    rows_read_out = 0;
     for (int head = 0; head < HEADS; head++) begin
       ready_stripes[head].delete();
       next_tile[head] = 0;

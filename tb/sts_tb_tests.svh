@@ -345,6 +345,13 @@
     reg_expect(head_register(0, CREDIT), 32'h0000_02A5);
     reg_expect(head_register(1, CREDIT), 32'h0000_0A5A);
 
+    // credit kept above a lowered maximum
+    set_credit(0, 1, 16'h0100);
+    set_credit(1, 1, 16'h0A30);
+    repeat (2200) @(posedge qtr_clk_out);
+    reg_expect(head_register(0, CREDIT), 32'h0000_02A5);
+    reg_expect(head_register(1, CREDIT), 32'h0000_0A5A);
+
     // accesses in line-error cycles
     poll_line_errors(1, 1000);
     overflow_in_event_cycle(1, 200);
@@ -372,6 +379,30 @@
     end
     feed_stall = 0;
     wait_tiles_done();
+
+    // disabled heads still take lines, head 2 up to line 600 and head 3 until its queue is full
+    desc_wait_limit = 2;
+    set_heads(4'h3);
+    configure_head(3, 256, 1792);
+    plan_lines(2, 1, 0, 600);
+    plan_lines(3, 0, 0, 679);
+    commit_plans();
+    wait_lines_sent();
+    reg_expect(head_register(2, QUEUE), {3'b0, 13'd600, 1'b0, 7'd5, 4'b0, 4'd5});
+    reg_expect(head_register(3, QUEUE), {3'b0, 13'd679, 1'b0, 7'd6, 4'b0, 4'd6});
+    desc_wait_limit = 1_000_000;
+    desc_in_blocked = 0;
+    plan_line(3, 0, 680);
+    commit_plans();
+    for (int cycle = 0; cycle < 200 && !desc_in_blocked; cycle++) begin
+      @(posedge core_clk);
+    end
+    if (!desc_in_blocked) begin
+      fail("desc_in_ready stayed high with the stripe queue of disabled head 3 full");
+    end
+    set_heads(4'hF);
+    wait_tiles_done();
+    reg_expect(head_register(3, QUEUE), {3'b0, 13'd680, 1'b0, 7'd6, 4'b0, 4'd0});
     end_checks();
   endtask
 
@@ -746,8 +777,8 @@
     end_checks();
   endtask
 
-  // both resets at minimum length
-  task automatic both_reset(int phase);
+  // both resets, from minimum length to three core cycles longer
+  task automatic both_reset(int phase, int length);
     @(posedge qtr_clk_out);
     repeat (phase) @(posedge core_clk);
     @(negedge core_clk);
@@ -758,7 +789,7 @@
     flush_expectations();
     fork
       begin
-        repeat (32) @(negedge core_clk);
+        repeat (length) @(negedge core_clk);
         release_core();
         line_queue.push_back(line_descriptor(0, 0, 0));
       end
@@ -780,7 +811,10 @@
       plan_lines(1, phase, 0, 111);
       commit_plans();
       repeat ($urandom_range(9000, 3000)) @(posedge core_clk);
-      both_reset(phase);
+
+      // lengths of 35 down to 32 cycles put the release in each phase of the dividers, since they
+      // restart at the assertion
+      both_reset(phase, 35 - phase);
       id_expect();
       wait_lines_sent();
     end
@@ -802,6 +836,8 @@
     read_latency_min_ns = 100;
     read_latency_max_ns = 400;
     feed_drop_pct = 15;
+    feed_pause_rows = 8;
+    feed_pause_cycles = 40;
     ret_gap_pct = 50;
     ret_gap_mode = 1;
     ring_foreign_pct = 10;
@@ -1000,6 +1036,40 @@
         expected.push_back(order[i]);
       end
     end
+    check_order(first, expected);
+
+    // credit exactly at TILE_COST, and one below it with less slack
+    first = tiles.size();
+    set_heads(4'h0);
+    reg_write(REG_TILE_COST, 64);
+    configure_head(0, 2048, rows[0], 32'd1000000);
+    configure_head(1, 256, rows[1], 32'd3000);
+    configure_head(2, 256, rows[2], 32'd500);
+    set_credit(0, 1000, 1000);
+    set_credit(1, 64, 64);
+    set_credit(2, 63, 63);
+    set_heads(4'h7);
+    repeat (1100) @(posedge qtr_clk_out);
+    reg_expect(head_register(1, CREDIT), 64);
+    reg_expect(head_register(2, CREDIT), 63);
+    feed_stall = 1;
+    plan_lines(0, 3, 0, rows[0] - 1);
+    commit_plans();
+    wait_lines_sent();
+    repeat (3000) @(posedge core_clk);
+    plan_lines(1, 3, 0, rows[1] - 1);
+    plan_lines(2, 3, 0, rows[2] - 1);
+    commit_plans();
+    stalled_issue(blocked);
+    expected.delete();
+    for (int i = 0; i < blocked; i++) begin
+      expected.push_back(0);
+    end
+    expected.push_back(1);
+    for (int i = blocked; i < 8; i++) begin
+      expected.push_back(0);
+    end
+    expected.push_back(2);
     check_order(first, expected);
     end_checks();
   endtask
