@@ -304,13 +304,14 @@ reset_ring, reset_both, gaps and sched.
        into ``signoff/sts.toml``, and a new fault takes a revision bit from the wrong tie.
      - Sign-off lock, design, bench and faults on the source, with both faults caught by the bench
 
-Tests that the register changes alter
--------------------------------------
+Tests changed since release 1.2
+-------------------------------
 
 Release 1.3's bench was a patch of the locked bench, and in release 2.0 it is the bench's own code,
 written from the interface manual apart from the RTL change. Three expectations changed in release 1.3
 because its change request changed them, and they keep that form. Release 2.0 changes the ``ID``
-expectation and adds checks. No other test is weakened.
+expectation and adds checks, some of them for mutants that survived further draws of the mutants check
+(``--seed 2`` to ``4``). No test is weakened.
 
 ====================================== ==========================================================
 test                                   change and reason
@@ -336,4 +337,19 @@ regs, odd counts (new in 2.0)          257, 45, 99 and 301 errors on heads 0 to 
 lines, ``CREDIT`` (new in 2.0)         ``CREDIT`` read at its maximum on two heads whose
                                        ``QUEUE`` holds last lines 20 and 299, so a read decoded
                                        as another register shows
+lines, kept credit (new in 2.0)        ``CREDIT_MAX`` lowered below the credit on two heads,
+                                       whose ``CREDIT`` must hold through a tick
+lines, disabled heads (new in 2.0)     a disabled head's stripes still queue, head 3's queue
+                                       fills to exactly 6 stripes and holds the next line back
+                                       until the head is enabled
+sched, credit at cost (new in 2.0)     a head with credit exactly ``TILE_COST`` is eligible and
+                                       one with 1 less is not
+reset_both, reset lengths (new in 2.0) resets of 35, 34, 33 and 32 core cycles, so the release
+                                       lands in every phase of the restarted dividers
+every run, row slots (new in 2.0)      row k+40 is requested only after beat 28 of row k has
+                                       left the feed port (five-beat credit, slot freed at the
+                                       row's last step), and gaps holds the ISP's ready before
+                                       beat 28 of every eighth row
+line model (2.0)                       a configured but disabled head's lines are tracked, since
+                                       its descriptors are still taken
 ====================================== ==========================================================

@@ -56,6 +56,7 @@ eco_metal_01 sign-off part   +95.7 core_clk   0         +15.3 (FF) 0         0 (
 release_06   sign-off        +95.7 core_clk   0         +15.3 (FF) 0         0 (deck)   8,120 (55.0%)
 source_01    placement       +4.9             0         not judged not run   not routed 7,473 (52.9%)
 source_02    function only   not timed        not timed not judged not run   not routed not built
+source_03    function only   not timed        not timed not judged not run   not routed not built
 ============ =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from
@@ -101,3 +102,4 @@ Records
 - release_06.rst: release 1.3, a metal-only change on release 1.2's rebuilt base, from an empty build folder, signed off with release 1.2 (release_06).
 - source_01.rst: the source of release 2.0, its function checks, extra mutant draws and the flow through placement with the revision cells (source_01).
 - source_02.rst: the function checks again, with the register unit's better tests (source_02).
+- source_03.rst: the function checks on the bench that answers the survivors of three further mutant draws (source_03).

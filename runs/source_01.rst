@@ -50,7 +50,7 @@ even number of errors hides. Both get tests in run source_02 (an odd count
 on every head, two of them across 256, and ``CREDIT`` at its maximum on two
 heads whose last lines are 20 and 299). The others lie in the clock,
 stitch, scheduler and feed units and in a second SRAM clock gate, outside
-the change, and are listed in the README.
+the change, and run source_03 answers them.
 
 Flow through placement
 ----------------------
