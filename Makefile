@@ -171,7 +171,7 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFOR
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 
-# one rule for release 1.2's build folder and release 1.3's
+# one rule for the flow's build folder and a metal-only change's
 %/final.gds: %/final.odb
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $*/asap7.lyt
@@ -232,7 +232,8 @@ timing: $(BUILD)/place.odb
 check-floorplan: $(BUILD)/place.odb
 	openroad -python scripts/check_floorplan.py $(BUILD)
 
-# the check must fail on a placed design with a turned SRAM and a cut chain
+# the check must fail on a placed design with a turned SRAM, a cut chain, a spare flop shifting on scan_en
+# and a revision tie without dont_touch, naming each
 check-floorplan-case: $(BUILD)/place.odb
 	$(OPENROAD) tests/cases/floorplan_bad.tcl > $(BUILD)/floorplan_bad.log
 	! openroad -python scripts/check_floorplan.py $(BUILD) $(BUILD)/floorplan_bad.odb > $(BUILD)/floorplan_bad.txt 2>&1

@@ -145,14 +145,8 @@ class Design:
                 if self.direction(*member[1:]) == "INPUT":
                     loads.append(member[1:])
                     continue
-            drivers.append(self.describe(member))
+            drivers.append(member)
         return loads, drivers
-
-    def drivers(self, instance, pin):
-        net = self.net_of.get((instance, pin))
-        if net is None:
-            return []
-        return [member for member in self.members[net] if member[0] != "pin" or self.direction(*member[1:]) != "INPUT"]
 
     def describe(self, member):
         if member[0] == "pin":
@@ -480,14 +474,14 @@ def judge(design, bit, value, masters):
     if not loads:
         fault(f"{label} (value {value}): u_tie_{used} drives nothing, so the bit is folded or taken from another tie")
     for driver in drivers:
-        fault(f"{label}: the net of u_tie_{used} is also driven by {driver}")
+        fault(f"{label}: the net of u_tie_{used} is also driven by {design.describe(driver)}")
 
     spare_pin = design.output(names[spare])
     spare_loads, spare_drivers = design.others(names[spare], spare_pin)
     for instance, load_pin in spare_loads:
         fault(f"{label} (value {value}): {instance}/{load_pin} is taken from u_tie_{spare}, not from u_tie_{used}")
     for driver in spare_drivers:
-        fault(f"{label}: the output of u_tie_{spare} is not open, it meets {driver}")
+        fault(f"{label}: the output of u_tie_{spare} is not open, it meets {design.describe(driver)}")
     return loads
 
 
@@ -520,7 +514,7 @@ def same_loads(design, bit, value, reference):
         if instance not in design.masters:
             fault(f"{design.path}: bit {bit}: load {instance} is missing")
             continue
-        drivers = design.drivers(instance, pin)
+        _, drivers = design.others(instance, pin)
         if [member[1] for member in drivers] != [tie]:
             found = ", ".join(design.describe(member) for member in drivers) or "nothing"
             fault(f"{design.path}: bit {bit}: load {instance}/{pin} is driven by {found}, not by u_tie_{used}")
