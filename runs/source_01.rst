@@ -60,6 +60,9 @@ starting utilization 52.9%, and +4.85 ps of worst setup slack at placement
 with ideal clocks at 1.0 GHz. The early sign-off run on the placed database
 passed lock, placement, sdc, constrained and exceptions (48,630 timed
 endpoints), and the floorplan check passed, with its failing case failing.
+The placed picture is ``doc/layout_placed.png``: as in release 1.2, the west
+column holds little but the register unit's flops, spares and the revision
+cells.
 
 .. code-block:: text
 
