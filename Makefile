@@ -232,8 +232,8 @@ timing: $(BUILD)/place.odb
 check-floorplan: $(BUILD)/place.odb
 	openroad -python scripts/check_floorplan.py $(BUILD)
 
-# the check must fail on a placed design with a turned SRAM, a cut chain, a spare flop shifting on scan_en
-# and a revision tie without dont_touch, naming each
+# the check must fail on a placed design with a turned SRAM, a cut chain, a spare flop shifting on scan_en,
+# a revision tie without dont_touch and a die that is not twice as wide as tall, naming each
 check-floorplan-case: $(BUILD)/place.odb
 	$(OPENROAD) tests/cases/floorplan_bad.tcl > $(BUILD)/floorplan_bad.log
 	! openroad -python scripts/check_floorplan.py $(BUILD) $(BUILD)/floorplan_bad.odb > $(BUILD)/floorplan_bad.txt 2>&1
@@ -242,6 +242,7 @@ check-floorplan-case: $(BUILD)/place.odb
 	grep -q 'chain .* breaks after' $(BUILD)/floorplan_bad.txt
 	grep -q 'spare flop .* SE is not tied low' $(BUILD)/floorplan_bad.txt
 	grep -q 'metal-revision tie .*\[2\].u_revision_bit.u_tie_high is not dont_touch' $(BUILD)/floorplan_bad.txt
+	grep -q 'die is .* um, not twice as wide as tall' $(BUILD)/floorplan_bad.txt
 
 early: $(BUILD)/place.odb
 	signoff run signoff/sts.toml --early $(BUILD)/place.odb --out build/signoff_early

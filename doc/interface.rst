@@ -329,13 +329,13 @@ bits      field     meaning
 This block's node number is 0x10. A request flit for node 0x10 with
 ``response`` and ``retry`` low is taken into the node's mailbox when the
 mailbox is empty, and its slot leaves the node empty. When the mailbox is
-busy the flit is passed on with ``retry`` set. Every other flit is passed on
+busy the flit is passed on as a retry answer. Every other flit is passed on
 unchanged, one ``ring_clk`` cycle later. A response is sent in the first
 empty slot after the access completes, with ``node`` 0x10 and the request's
 address, write flag and tag; a write response carries the written data.
 
 A retry answer is the request flit with ``response`` and ``retry`` set and
-``error`` low. While ``ring_rst_n`` is low, flits still pass through the node.
+``error`` low. For a read, the data field of a retry answer is undefined. While ``ring_rst_n`` is low, flits still pass through the node.
 After ``ring_rst_n`` the node answers every request for it with ``retry``
 until the register side is out of reset and its previous access, if any,
 has ended. A request in the mailbox when ``rst_n`` is asserted is answered
@@ -462,8 +462,8 @@ staging SRAM                 Each SRAM alternates a write slot and a read slot.
                              An ISP word that meets its SRAM's read slot waits
                              one cycle in a holding register; the read is
                              never delayed.
-ring mailbox                 A request that finds it busy is passed on with
-                             ``retry``; the request in the mailbox completes.
+ring mailbox                 A request that finds it busy is passed on as a
+                             retry answer; the request in the mailbox completes.
 register write and tile      A tile copies its addresses at issue; a write in
                              the same ``qtr_clk`` cycle as the issue is seen
                              by the next tile only.

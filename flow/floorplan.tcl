@@ -41,16 +41,18 @@ set spare_area [expr {$spare_clusters * [spare_cluster_area]}]
 set cell_area [expr {$cell_area + $spare_area}]
 
 # core twice as wide as tall at 54% utilization, in steps of 2.16 um (eight rows, and a multiple of the
-# 48 nm M4 pitch, so that an SRAM flush with the top edge has its pins on track)
+# 48 nm M4 pitch, so that an SRAM flush with the top edge has its pins on track). The die is twice as
+# wide as tall too, so its margin east and west is twice the margin north and south.
 set step 2.16
 set core_height [expr {ceil(sqrt(($cell_area + $sram_area) / 0.54 / 2.0) / $step) * $step}]
 set core_width [expr {2.0 * $core_height}]
 set margin $step
-set die_width [expr {$core_width + 2 * $margin}]
+set margin_x [expr {2 * $margin}]
+set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin [expr {$margin_x + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 puts [format "outline: core %.2f x %.2f um, cells %.1f um2 (spares %.1f), SRAMs %.1f um2, utilization %.1f%%" \
   $core_width $core_height $cell_area $spare_area $sram_area [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
@@ -76,7 +78,7 @@ set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set channel 12.0
 set pair_width [expr {2 * $sram_width + $channel}]
-set row_east [expr {$margin + $core_width - $channel}]
+set row_east [expr {$margin_x + $core_width - $channel}]
 set row_west [expr {$row_east - 5 * $pair_width}]
 set sram_y [expr {$margin + $core_height - $sram_height}]
 set x $row_west
@@ -113,8 +115,8 @@ set_io_pin_constraint -pin_names [concat [port_names wr_axi_*] half_clk_out] \
   -region top:[sram_edge [lindex $stages 0] west]-[sram_edge [lindex $stages end] east]
 set_io_pin_constraint -pin_names [port_names isp_*] -region right:*
 set_io_pin_constraint -pin_names [concat [port_names desc_*] [port_names ring_*] qtr_clk_out] -region left:*
-set_io_pin_constraint -pin_names [concat [port_names scan_*] rst_n] -region bottom:[expr {$margin + 4}]-[expr {$margin + 40}]
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$margin + 1.0}] 0] -pin_size {0.024 0.5} -force_to_die_boundary
+set_io_pin_constraint -pin_names [concat [port_names scan_*] rst_n] -region bottom:[expr {$margin_x + 4}]-[expr {$margin_x + 40}]
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$margin_x + 1.0}] 0] -pin_size {0.024 0.5} -force_to_die_boundary
 place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] -min_distance 0.096
 
 write_db $build/floorplan.odb

@@ -274,7 +274,9 @@ module sts_fetch (
     end
   end
 
-  // the scheduler pops one entry a tile as the tile ends, at most three wait
+  // the scheduler pops an entry only as it pairs the tile's two done entries,
+  // and it issues at most eight tiles ahead of that pairing, so at most eight
+  // entries wait, however long desc_out_ready or the isp returns hold back
   always_ff @(posedge half_clk) begin
     if (!half_rst) begin
       assert (!done_push || done_room);
@@ -283,7 +285,7 @@ module sts_fetch (
 
   sts_xfer_queue #(
     .WIDTH (1),
-    .DEPTH (4)
+    .DEPTH (8)
   ) u_done_queue (
     .write_clk (half_clk),
     .write_rst (half_rst),

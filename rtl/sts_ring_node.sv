@@ -77,11 +77,13 @@ module sts_ring_node (
 
   // outgoing slot
   // flits pass even while the node is held in reset, so that none is lost in
-  // the two cycles that the reset synchronizer adds after ring_rst_n rises
+  // the two cycles that the reset synchronizer adds after ring_rst_n rises.
+  // a request for the node that is not taken goes on as a retry answer:
+  // error low, retry and response set
   always_ff @(posedge ring_clk) begin
     ring_out_valid <= (ring_in_valid && !take) || send;
     if (ring_in_valid) begin
-      ring_out_flit <= {ring_in_flit[63:59], ring_in_flit[58] || for_node, ring_in_flit[57:0]};
+      ring_out_flit <= for_node ? {ring_in_flit[63:60], 3'b011, ring_in_flit[56:0]} : ring_in_flit;
     end else begin
       ring_out_flit <= response_flit;
     end

@@ -124,7 +124,7 @@ module sts_sched
   logic [HEADS-1:0][13:0]       row_first;
   logic [HEADS-1:0][13:0]       row_needed;
   logic [HEADS-1:0]             frame_complete;
-  logic [HEADS-1:0][12:0]       height_last;
+  logic [HEADS-1:0][12:0]       frame_height;
 
   for (genvar h = 0; h < HEADS; h++) begin : g_line
     logic consume;
@@ -133,10 +133,15 @@ module sts_sched
     logic frame_wrap;
     logic advance;
 
-    assign height_last[h] = height[h] - 13'd1;
+    logic at_end;
+
+    // a descriptor is judged against H as it stands when it is taken; the
+    // lines already taken keep the H they were taken with, so a GEOMETRY
+    // write between frames leaves the previous frame's end as it was
     assign consume = intake_pop && current.head == 2'(h);
     assign beyond = current.line >= {3'b000, height[h]};
-    assign frame_wrap = current.line == 16'd0 && line_last[h] == height_last[h];
+    assign at_end = line_last[h] == frame_height[h] - 13'd1;
+    assign frame_wrap = current.line == 16'd0 && at_end;
     assign in_order = line_seen[h] ? (current.line == {3'b000, line_last[h]} + 16'd1 || frame_wrap)
                                    : current.line == 16'd0;
 
@@ -144,7 +149,7 @@ module sts_sched
     // has been taken as the current line, so skipped rows count as arrived
     assign pending[h] = line_seen[h]
                      && !frame_complete[h]
-                     && ({1'b0, line_last[h]} >= row_needed[h] || line_last[h] == height_last[h]);
+                     && ({1'b0, line_last[h]} >= row_needed[h] || at_end);
     assign stripe_push[h] = pending[h] && !queue_full[h];
 
     // a line 0 that finds stripes of the previous frame not yet released
@@ -170,6 +175,7 @@ module sts_sched
       if (qtr_rst) begin
         line_seen[h] <= 1'b0;
         line_last[h] <= '0;
+        frame_height[h] <= '0;
         stripe_next[h] <= '0;
         row_first[h] <= '0;
         row_needed[h] <= 14'd119;
@@ -177,6 +183,7 @@ module sts_sched
       end else if (consume && !beyond) begin
         line_seen[h] <= 1'b1;
         line_last[h] <= current.line[12:0];
+        frame_height[h] <= height[h];
         if (current.line == 16'd0) begin
           stripe_next[h] <= '0;
           row_first[h] <= '0;
@@ -187,7 +194,7 @@ module sts_sched
         stripe_next[h] <= stripe_next[h] + 7'd1;
         row_first[h] <= row_first[h] + 14'd112;
         row_needed[h] <= row_needed[h] + 14'd112;
-        frame_complete[h] <= row_first[h] + 14'd112 >= {1'b0, height[h]};
+        frame_complete[h] <= row_first[h] + 14'd112 >= {1'b0, frame_height[h]};
       end
     end
 

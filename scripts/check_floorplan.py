@@ -45,13 +45,19 @@ def layer_number(name):
 
 
 # Outline and starting utilization, on the database just after the scan swap. The spare cells, which
-# are added at placement, are counted from the placed database.
+# are added at placement, are counted from the placed database. Die and core are each twice as wide as
+# tall (Floorplan); the die is read from the placed database, whose abstract is handed over.
 def check_outline(block, placed):
     core = box(block, block.getCoreArea())
     width = core[2] - core[0]
     height = core[3] - core[1]
     if abs(width - 2 * height) > 0.01:
         miss(f"core is {width:.2f} x {height:.2f} um, not twice as wide as tall")
+    die = box(placed, placed.getDieArea())
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    if abs(die_width - 2 * die_height) > 0.01:
+        miss(f"die is {die_width:.2f} x {die_height:.2f} um, not twice as wide as tall")
     area = 0.0
     for inst in block.getInsts():
         if is_tap(inst):

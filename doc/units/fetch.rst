@@ -56,9 +56,11 @@ base, stepped by 6 modulo 240 at each row end, and its own row count.
 Any beat with a response other than OKAY sets the tile's error flag. The beat
 is written like any other. After the 128th row of a tile the flag is cleared
 and, one cycle later, pushed into the done queue, so the read data inputs
-reach only registers. The done queue has four entries, and the
-scheduler pops every entry as it arrives, so it never fills. An assertion
-checks this.
+reach only registers. The scheduler pops a done entry only as it pairs the
+tile with the stitch unit's entry, and at most eight tiles are in flight, so
+the done queue has eight entries and never overflows, however long
+``desc_out_ready`` or the ISP returns hold pairing back. An assertion checks
+this.
 
 There is no burst list. Because every row is 12 beats whether it was split or
 not, a beat count and the last flag locate every beat, and the 80-entry

@@ -1,8 +1,9 @@
 The ring node runs on ``ring_clk``. Every incoming slot is registered into the
 outgoing slot one cycle later. A request for node 0x10, with ``response`` and
 ``retry`` low, is taken into the mailbox when the mailbox is idle, and its slot
-leaves empty. Any other request for node 0x10 is passed on with ``retry`` set,
-and every other flit is passed on unchanged.
+leaves empty. Any other request for node 0x10 is passed on as a retry answer,
+and every other flit is passed on unchanged. A retry answer is the request
+flit with ``retry`` and ``response`` set and ``error`` low.
 
 Mailbox
 ~~~~~~~
@@ -31,8 +32,8 @@ and a write response the written data. The read data is captured into the
 data register of the mailbox, which ``sts_regs`` no longer samples once
 ``req`` is low.
 
-An access that passes through HOLD is answered with ``retry`` and
-``response`` both set, and with ``error`` low. This happens when the
+An access that passes through HOLD is answered with a retry answer, with the
+mailbox's data register in the data field. This happens when the
 synchronized ``ready`` falls before the response has been sent, which is the
 case for every access still in the mailbox when ``rst_n`` reaches the
 registers.
@@ -56,7 +57,7 @@ Reset
 ``ring_rst`` is its inverted output. While ``ring_rst`` is high the mailbox is
 IDLE, ``req`` is low and no request is taken, so a request held in the mailbox
 is lost. The pass-through register is not reset. Flits keep passing, and a
-request for the node is passed on with ``retry``, so nothing arriving in the
+request for the node is passed on as a retry answer, so nothing arriving in the
 two ``ring_clk`` cycles that the synchronizer adds after ``ring_rst_n`` rises
 is lost. After the reset a request for the node is retried until the
 synchronized ``ack`` is low and ``ready`` is high.

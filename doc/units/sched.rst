@@ -13,14 +13,18 @@ head's stripe queue is full. The oldest descriptor is taken in one cycle and
 updates its head's line state:
 
 * A line at or beyond ``H`` counts one line error and changes nothing.
-* Any other line becomes the head's current line (``QUEUE`` bits 28:16). It
-  counts one line error if it is not the expected line, which is 0 at the
-  start and after line ``H-1``, and the last line plus one otherwise.
+* Any other line becomes the head's current line (``QUEUE`` bits 28:16), and
+  the head keeps the ``H`` it was taken with. It counts one line error if it
+  is not the expected line, which is 0 at the start and after line ``H-1``,
+  and the last line plus one otherwise.
 * Line 0 restarts the head's stripe count at stripe 0.
 * The frame number of the descriptor is kept as the head's current frame.
 
 A head releases its next stripe ``s`` (``QUEUE`` bits 14:8) when its current
-line is at least ``112*s + 119`` or is ``H-1``. Each release pushes the frame,
+line is at least ``112*s + 119`` or is ``H-1``. Here, and for the expected
+line and the frame's last stripe, ``H`` is the one kept with the current line,
+so a ``GEOMETRY`` write between frames takes effect from the next
+descriptor. Each release pushes the frame,
 the stripe and a deadline of the time counter plus ``DEADLINE`` into the
 head's queue, one stripe a cycle while the queue has room, and the stripe
 count stops after the last stripe of the frame. A skip over several stripes

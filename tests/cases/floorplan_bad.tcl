@@ -1,7 +1,12 @@
 # the placed design with one overlap store turned away from its channel, one chain cut at a scan input and
-# one spare flop shifting on scan_en, and one metal-revision tie without dont_touch
+# one spare flop shifting on scan_en, one metal-revision tie without dont_touch, and a die 2.16 um narrower
+# on each side, as the core plus an equal margin all round would give
 read_db $::env(BUILD)/place.odb
 set block [ord::get_db_block]
+
+set die [$block getDieArea]
+set step [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
+$block setDieArea [odb::new_Rect [expr {[$die xMin] + $step}] [$die yMin] [expr {[$die xMax] - $step}] [$die yMax]]
 
 set sram [$block findInst u_feed.u_overlap2.u_macro]
 $sram setPlacementStatus PLACED
