@@ -255,8 +255,7 @@ clean-flow:
 
 FORCE:
 include flow/ci.mk
-include flow/eco_base.mk
-include flow/eco_metal.mk
+include flow/depth.mk
 include flow/power.mk
 include flow/revision.mk
 

@@ -98,7 +98,7 @@ reset_ring, reset_both, gaps and sched.
      - minor
      - Sixteen outstanding bursts cover about 510 ns of read latency, so at 600 ns the feed is busy at
        most 91% of cycles.
-     - Outstanding reads are bounded by the 40 line-bank row slots, which cover about 1.3 us (see S5).
+     - Outstanding reads are bounded by the 40 line-bank row slots, which cover a read latency of up to 1.25 us (see S5).
      - workload at the memory model's worst latency, split4k
    * - R11
      - minor

@@ -1,7 +1,7 @@
 Worsted-STS integration notes
 =============================
 
-``sts`` is a hard block of 293.76 x 149.04 um for the chip level. It takes
+``sts`` is a hard block of 293.76 x 146.88 um for the chip level. It takes
 ``core_clk`` at its south-west corner, divides it by 2 and 4 itself and
 forwards the divided clocks to its AXI and descriptor partners. The ports and
 their behaviour are defined in the interface manual, and the internals in the
@@ -166,9 +166,10 @@ below the pins count against their budgets. The ISP is clocked by
 ``core_clk`` and must be balanced to the block's mean arrival, and the
 register ring by ``ring_clk``, which is asynchronous to the other clocks.
 
-During ``rst_n`` the forwarded clocks keep running, with a gap of four to six
-core cycles at the assertion and at the release. No divided period is ever
-shorter than nominal. From the release, the first divided edge falls on the
+During ``rst_n`` the forwarded clocks keep running, with no divided edge in
+the two windows that the specification's clock unit section gives, one at the
+assertion and one at the release. No divided period is ever shorter than
+nominal. From the release, the first divided edge falls on the
 eighth core edge after the one at which the synchronizer first samples
 ``rst_n`` high, and the phase is fixed from then on.
 

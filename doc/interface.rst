@@ -262,8 +262,10 @@ queue with its frame number, its address set (frame bit 0) and its deadline,
 which is the time counter plus ``DEADLINE``. The queue holds
 ``QUEUE_DEPTH`` stripes (6 in this build), and a stripe leaves it when its
 last tile is issued. The frame number of a stripe is that of the descriptor
-that completes it. While any head's queue is full, ``desc_in_ready`` stays
-low; at the stated frame rates it never fills. An unexpected line 0 counts
+that completes it. ``desc_in_ready`` falls in the ``qtr_clk`` cycle after a
+queue becomes full and stays low while it is full. A stripe that finds its
+queue full enters it when an entry frees. At the stated frame rates no queue
+fills. An unexpected line 0 counts
 once in ``LINE_ERRORS``, plus once for each stripe of the previous frame that
 it drops.
 
@@ -407,7 +409,9 @@ offset name          type fields
 ====== ============= ==== ====================================================
 
 A head's ``GEOMETRY``, strides and deadline may be written only while it is
-disabled. Address set ``n`` of a head may be rewritten once the tile-done
+disabled. ``GEOMETRY`` and the strides apply to every tile issued after the
+write, queued stripes included, and ``H`` to every line-done descriptor taken
+after it. Address set ``n`` of a head may be rewritten once the tile-done
 descriptor of the last tile of the last frame that used it has been seen,
 and must hold its new value before line 0 of the next frame that uses it
 arrives. A tile takes its addresses at issue, so a write outside these rules
@@ -471,7 +475,9 @@ register read and write      One access at a time through the mailbox, so
                              their order is the ring's.
 scheduler choice             Least slack among heads with credit, else least
                              slack; equal slack goes to the lower head.
-line-done, two heads         One descriptor a cycle; heads do not interact.
+line-done, two heads         One descriptor a cycle. A descriptor changes only
+                             its own head's state, but a full queue of any
+                             head holds every head's descriptors.
 LINE_ERRORS access and count The access returns the count and ``OVERFLOW`` of
                              its cycle and clears both. A line error in the
                              same cycle starts the new count at 1 with

@@ -230,8 +230,9 @@ written into the line banks as two 128-bit words.
 The outstanding reads are bounded by the 40 row slots and not by a burst count.
 The feed empties one slot every 34 core cycles, so a slot freed now is needed
 again after the other 39 have been read, 39 x 34 = 1,326 ns later. The request,
-its 12 beats and the bank writes must fit in that time, which covers a loaded
-read latency of about 1.3 us against the 1 us expected. No list of bursts is
+its 12 beats and the bank writes must fit in that time, which covers a read
+latency of up to 1.25 us from the address handshake to the first data beat,
+against the 1 us expected. No list of bursts is
 kept: every row has 12 beats, so a beat count and ``rd_axi_rlast`` find the
 end of each row and of each of its two parts when it is split.
 
@@ -348,9 +349,9 @@ each clocked in its own domain.
 The dividers keep running through reset, so every ``half_clk`` and ``qtr_clk``
 flop is reset on its own edges and the partners on ``half_clk_out`` and
 ``qtr_clk_out`` keep their clocks. When the synchronized ``rst_n`` asserts,
-the divider gates are shut for four core cycles and the phase counter is
-cleared. At the synchronized release the gates are shut again and the counter
-restarts, which fixes the phase of the divided clocks from the release.
+and again at its release, the divider gates are shut and the phase counter
+restarts, which fixes the phase of the divided clocks from the release. The
+clock unit's section gives the two windows without a divided edge.
 
 In the following, E0 is the first ``core_clk`` rising edge at which the
 synchronizer's first stage samples ``rst_n`` high.

@@ -7,6 +7,7 @@ ci: ci-function ci-model ci-flow
 ci-function:
 	signoff run signoff/sts.toml --only lock,design,bench,coverage,mutants,faults -j 6 --out build/signoff/ci_function
 	scripts/random_start.sh build/signoff/ci_function/bench/obj/bench build/checks/random_start_ci
+	$(MAKE) q10-function
 
 ci-model:
 	python3 -m pytest -q tests
