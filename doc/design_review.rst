@@ -352,4 +352,13 @@ every run, row slots (new in 2.0)      row k+40 is requested only after beat 28 
                                        beat 28 of every eighth row
 line model (2.0)                       a configured but disabled head's lines are tracked, since
                                        its descriptors are still taken
+every run, ring requester (2.0)        a request that comes back in its own slot must be its
+                                       retry answer, with ``response`` and ``retry`` set and
+                                       ``error`` low, and any other answer is taken by its tag.
+                                       It expected ``retry`` alone, which the mended ring node no
+                                       longer sends
+regs, busy mailbox (2.0)               a read in the slot after a taken read must come back one
+                                       cycle later as its retry answer, data aside, and a write
+                                       to ``TILE_COST`` there must come back with its data and
+                                       leave the register unchanged
 ====================================== ==========================================================

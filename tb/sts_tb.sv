@@ -996,6 +996,9 @@ module sts_tb;
   bit ring_result_error = 0;
   bit probe_armed = 0;
   bit probe_next = 0;
+  bit probe_write = 0;
+  logic [15:0] probe_address = REG_ID;
+  logic [31:0] probe_data = '0;
   int probes_refused = 0;
 
   function automatic logic [63:0] foreign_flit();
@@ -1019,9 +1022,9 @@ module sts_tb;
         end
       end
       SLOT_PROBE: begin
-        if (!out_valid || out_flit != (sent | RETRY_BIT)) begin
-          fail($sformatf("request %h while the mailbox was busy came back as valid %b %h",
-                         sent, out_valid, out_flit));
+        if (!out_valid || !is_retry_answer(sent, out_flit)) begin
+          fail($sformatf("request %h behind a busy mailbox came back as valid %b %h, expected retry answer %h",
+                         sent, out_valid, out_flit, retry_answer(sent)));
         end else if (ring_state == RING_TAKEN) begin
           probes_refused++;
         end
@@ -1030,25 +1033,33 @@ module sts_tb;
         if (!out_valid) begin
           ring_state = RING_TAKEN;
           ring_wait = 0;
-        end else if (out_flit == (sent | RETRY_BIT)) begin
+        end else if (is_retry_answer(sent, out_flit)) begin
           ring_retries++;
           ring_state = RING_SEND;
           ring_delay = $urandom_range(3, 0);
         end else begin
-          fail($sformatf("request %h came back as %h", sent, out_flit));
+          fail($sformatf("request %h came back as %h, expected an empty slot or the retry answer %h", sent,
+                         out_flit, retry_answer(sent)));
           ring_state = RING_SEND;
         end
       end
       default: begin
         if (out_valid) begin
-          if (ring_state == RING_TAKEN && out_flit[55:48] == NODE && out_flit[47:32] == ring_request[47:32] &&
-              out_flit[56] == ring_request[56] && out_flit[63:60] == ring_request[63:60]) begin
+          if (ring_state == RING_TAKEN && out_flit[57] && out_flit[63:60] == ring_request[63:60]) begin
+            if (out_flit[55:48] != NODE || out_flit[47:32] != ring_request[47:32] ||
+                out_flit[56] != ring_request[56]) begin
+              fail($sformatf("response %h to request %h names another node, address or access", out_flit,
+                             ring_request));
+            end
             if (out_flit[58]) begin
+              if (out_flit[59]) begin
+                fail($sformatf("retry answer %h to request %h has error set", out_flit, ring_request));
+              end
               ring_retries++;
               ring_answer_retries++;
               ring_state = RING_SEND;
               ring_delay = $urandom_range(3, 0);
-            end else if (out_flit[57]) begin
+            end else begin
               if (ring_request[56] && !out_flit[59] && out_flit[31:0] != ring_request[31:0]) begin
                 fail($sformatf("write response %h does not carry the written data %h", out_flit,
                                ring_request[31:0]));
@@ -1057,8 +1068,6 @@ module sts_tb;
               ring_result_error = out_flit[59];
               ring_state = RING_IDLE;
               ring_complete = 1;
-            end else begin
-              fail($sformatf("flit %h in an empty slot is neither a response nor a retry", out_flit));
             end
           end else begin
             fail($sformatf("unexpected flit %h in an empty ring slot", out_flit));
@@ -1112,7 +1121,7 @@ module sts_tb;
         probe_armed = 0;
       end else if (probe_next) begin
         slot_kind[slot] = SLOT_PROBE;
-        slot_flit[slot] = make_flit(ring_tag + 4'd8, 0, 0, 0, 0, NODE, REG_ID, '0);
+        slot_flit[slot] = make_flit(ring_tag + 4'd8, 0, 0, 0, probe_write, NODE, probe_address, probe_data);
         probe_next = 0;
       end else if (chance(ring_foreign_pct)) begin
         slot_kind[slot] = SLOT_FOREIGN;

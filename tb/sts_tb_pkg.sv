@@ -95,7 +95,19 @@ package sts_tb_pkg;
     return flit[55:48] == NODE && !flit[57] && !flit[58];
   endfunction
 
+  localparam logic [63:0] RESPONSE_BIT = 64'h1 << 57;
   localparam logic [63:0] RETRY_BIT = 64'h1 << 58;
+  localparam logic [63:0] ERROR_BIT = 64'h1 << 59;
+
+  function automatic logic [63:0] retry_answer(logic [63:0] request);
+    return (request | RESPONSE_BIT | RETRY_BIT) & ~ERROR_BIT;
+  endfunction
+
+  // the data field of a read's retry answer is undefined
+  function automatic bit is_retry_answer(logic [63:0] request, logic [63:0] flit);
+    logic [63:0] mask = request[56] ? '1 : 64'hFFFF_FFFF_0000_0000;
+    return (flit & mask) == (retry_answer(request) & mask);
+  endfunction
 
   // every memory byte is a hash of its address
   function automatic longint unsigned mix(longint unsigned value);

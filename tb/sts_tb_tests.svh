@@ -514,13 +514,25 @@
       end
     end
 
-    // busy mailbox
+    // busy mailbox, a read and a write in the slot after a taken read
     refused = probes_refused;
     probe_armed = 1;
     id_expect();
     if (probes_refused != refused + 1) begin
       fail("request behind a busy mailbox was not retried");
     end
+    probe_write = 1;
+    probe_address = REG_TILE_COST;
+    probe_data = 32'h0000_BEEF;
+    probe_armed = 1;
+    id_expect();
+    if (probes_refused != refused + 2) begin
+      fail("write behind a busy mailbox was not retried");
+    end
+    reg_expect(REG_TILE_COST, 32'h0000_5678);
+    probe_write = 0;
+    probe_address = REG_ID;
+    probe_data = '0;
 
     // line errors
     configure_head(1, 256, 112);
