@@ -361,4 +361,11 @@ regs, busy mailbox (2.0)               a read in the slot after a taken read mus
                                        cycle later as its retry answer, data aside, and a write
                                        to ``TILE_COST`` there must come back with its data and
                                        leave the register unchanged
+lines, new ``H`` (new in 2.0)          head 1 takes frames of ``H`` 300, 234, 138 and 234,
+                                       disabled for each ``GEOMETRY`` write. ``QUEUE`` keeps the
+                                       last line and stripe count of the frame before, and
+                                       ``LINE_ERRORS`` reads 0 after each frame, where the RTL
+                                       before the mend counted 1
+line model, kept ``H`` (2.0)           the expected line 0 and the stripes that it drops follow
+                                       the ``H`` with which the head's last line was taken
 ====================================== ==========================================================

@@ -239,14 +239,15 @@ module sts_tb;
   stripe_t ready_stripes[HEADS][$];
   int next_tile[HEADS] = '{default: 0};
   int last_line[HEADS] = '{default: -1};
+  int line_height[HEADS] = '{default: 0};
   int next_stripe[HEADS] = '{default: 0};
   int line_errors[HEADS] = '{default: 0};
   bit line_errors_exact[HEADS] = '{default: 1};
   longint last_accept_qtr[HEADS] = '{default: 0};
   int tiles_expected = 0;
 
-  function automatic int stripes_of(int head);
-    return (height[head] + STRIPE_ROWS - 1) / STRIPE_ROWS;
+  function automatic int stripes_of(int rows);
+    return (rows + STRIPE_ROWS - 1) / STRIPE_ROWS;
   endfunction
 
   function automatic void line_accepted(logic [63:0] descriptor);
@@ -262,19 +263,23 @@ module sts_tb;
       line_errors[head]++;
       return;
     end
+
+    // the end of the previous frame is judged by the height its last line was taken with
     if (line == 0) begin
-      if (last_line[head] != -1 && last_line[head] != height[head] - 1) begin
-        line_errors[head] += 1 + stripes_of(head) - next_stripe[head];
+      if (last_line[head] != -1 && last_line[head] != line_height[head] - 1) begin
+        line_errors[head] += 1 + stripes_of(line_height[head]) - next_stripe[head];
       end
       next_stripe[head] = 0;
     end else if (line != last_line[head] + 1) begin
       line_errors[head]++;
     end
     last_line[head] = line;
-    while (next_stripe[head] < stripes_of(head)) begin
+    line_height[head] = height[head];
+
+    while (next_stripe[head] < stripes_of(line_height[head])) begin
       int needed = STRIPE_ROWS * next_stripe[head] + STRIPE_ROWS + MARGIN_ROWS - 1;
-      if (needed > height[head] - 1) begin
-        needed = height[head] - 1;
+      if (needed > line_height[head] - 1) begin
+        needed = line_height[head] - 1;
       end
       if (line < needed) begin
         break;

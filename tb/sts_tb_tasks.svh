@@ -34,6 +34,7 @@
       ready_stripes[head].delete();
       next_tile[head] = 0;
       last_line[head] = -1;
+      line_height[head] = 0;
       next_stripe[head] = 0;
       line_errors[head] = 0;
       line_errors_exact[head] = 1;
@@ -171,6 +172,12 @@
     reg_write(head_register(head, CREDIT_CFG), {16'(maximum), 16'(increment)});
   endtask
 
+  task automatic set_geometry(int head, int tiles_wide, int rows);
+    reg_write(head_register(head, GEOMETRY), {3'b0, 13'(rows), 10'b0, 6'(tiles_wide)});
+    width_tiles[head] = tiles_wide;
+    height[head] = rows;
+  endtask
+
   task automatic configure_head(int head, int width, int rows, logic [31:0] budget = 32'd100000,
                                 longint unsigned input_stride = 0, longint unsigned output_stride = 0);
     if (input_stride == 0) begin
@@ -179,9 +186,7 @@
     if (output_stride == 0) begin
       output_stride = longint'(width * 2 + 512);
     end
-    width_tiles[head] = width / TILE_COLUMNS;
-    height[head] = rows;
-    reg_write(head_register(head, GEOMETRY), {3'b0, 13'(rows), 10'b0, 6'(width / TILE_COLUMNS)});
+    set_geometry(head, width / TILE_COLUMNS, rows);
     reg_write(head_register(head, IN_STRIDE), 32'(input_stride));
     in_stride[head] = input_stride;
     reg_write(head_register(head, OUT_STRIDE), 32'(output_stride));

@@ -294,6 +294,9 @@
   // line-done errors and a full stripe queue
   task automatic test_lines();
     logic [31:0] queue;
+    logic [31:0] data;
+    int heights[3] = '{234, 138, 234};
+    int previous;
     moderate_traffic();
     power_up();
     configure_head(0, 256, 300);
@@ -403,6 +406,26 @@
     set_heads(4'hF);
     wait_tiles_done();
     reg_expect(head_register(3, QUEUE), {3'b0, 13'd680, 1'b0, 7'd6, 4'b0, 4'd0});
+    end_checks();
+
+    // H changed between frames of head 1, each frame's stripes following its own H
+    previous = 300;
+    foreach (heights[i]) begin
+      set_heads(4'hD);
+      set_geometry(1, 1, heights[i]);
+      reg_expect(head_register(1, QUEUE), {3'b0, 13'(previous - 1), 1'b0, 7'(stripes_of(previous)), 8'b0});
+      set_heads(4'hF);
+      plan_lines(1, 2 + i, 0, heights[i] - 1);
+      commit_plans();
+      wait_tiles_done();
+      reg_read(head_register(1, LINE_ERRORS), data);
+      if (data != 0 || line_errors[1] != 0) begin
+        fail($sformatf("LINE_ERRORS of head 1 reads %h after a frame of H %0d following one of H %0d",
+                       data, heights[i], previous));
+      end
+      line_errors[1] = 0;
+      previous = heights[i];
+    end
     end_checks();
   endtask
 
