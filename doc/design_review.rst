@@ -311,7 +311,9 @@ Release 1.3's bench was a patch of the locked bench, and in release 2.0 it is th
 written from the interface manual apart from the RTL change. Three expectations changed in release 1.3
 because its change request changed them, and they keep that form. Release 2.0 changes the ``ID``
 expectation and adds checks, some of them for mutants that survived further draws of the mutants check
-(``--seed 2`` to ``4``). No test is weakened.
+(``--seed 2`` to ``4``). The last six rows came with the mends of the fetch unit's done queue, the ring
+node's retry answer and the ``H`` that each head keeps with its current line, and each of their checks
+fails on the RTL before those mends (89b5630). No test is weakened.
 
 ====================================== ==========================================================
 test                                   change and reason
@@ -368,4 +370,14 @@ lines, new ``H`` (new in 2.0)          head 1 takes frames of ``H`` 300, 234, 13
                                        before the mend counted 1
 line model, kept ``H`` (2.0)           the expected line 0 and the stripes that it drops follow
                                        the ``H`` with which the head's last line was taken
+gaps, held descriptors (new in 2.0)    14 frames of one tile (``H`` 9) on head 2 with
+                                       ``desc_out_ready`` low until 13 tiles have been read.
+                                       Exactly 13 tiles are issued, 8 of them in flight, and all
+                                       14 descriptors come out in order once it rises, where the
+                                       RTL before the mend sent 10 and overflowed the fetch done
+                                       queue
+sched, held returns (new in 2.0)       the ISP model takes every beat of the tiles that can be
+                                       issued (5 to 8, and 6 in this build) before it returns
+                                       any, and all 10 descriptors of head 1 come out in order
+                                       once the returns resume
 ====================================== ==========================================================

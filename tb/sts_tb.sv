@@ -80,6 +80,7 @@ module sts_tb;
   int isp_capacity = 96;
   int ret_gap_pct = 0;
   int ret_gap_mode = 0;
+  bit isp_return_hold = 0;
   int desc_out_ready_pct = 100;
   bit desc_out_stall = 0;
   int desc_wait_limit = 2;
@@ -835,7 +836,7 @@ module sts_tb;
         if (return_gap > 0) begin
           return_gap--;
           isp_ret_valid <= 0;
-        end else if (isp_fifo.size() > 0 && core_cycle >= isp_fifo[0].due) begin
+        end else if (!isp_return_hold && isp_fifo.size() > 0 && core_cycle >= isp_fifo[0].due) begin
           isp_ret_valid <= 1;
           isp_ret_data <= isp_fifo[0].data;
           isp_ret_user <= isp_fifo[0].user;

@@ -14,6 +14,43 @@
     ring_foreign_pct = 20;
   endtask
 
+  task automatic full_rate();
+    ar_ready_pct = 100;
+    ar_ready_on_valid = 0;
+    r_gap_pct = 0;
+    aw_ready_pct = 100;
+    w_ready_pct = 100;
+    b_gap_pct = 0;
+    feed_drop_pct = 0;
+    feed_pause_rows = 0;
+    ret_gap_pct = 0;
+    desc_out_ready_pct = 100;
+  endtask
+
+  // tiles issued since a mark, all of them in flight
+  task automatic check_held_tiles(int first, int low, int high, string cause);
+    logic [31:0] status;
+    int issued = tiles.size() - first;
+    reg_read(REG_STATUS, status);
+    if (issued < low || issued > high) begin
+      fail($sformatf("%0d tiles issued with %s, expected %0d to %0d", issued, cause, low, high));
+    end
+    if (int'(status[11:8]) != (issued > 8 ? 8 : issued)) begin
+      fail($sformatf("STATUS %h with %s and %0d tiles issued", status, cause, issued));
+    end
+    $display("%0d tiles issued with %s, %0d in flight", issued, cause, status[11:8]);
+  endtask
+
+  task automatic wait_descriptors(int done_before, int count, string cause);
+    for (int cycle = 0; cycle < 100000 && tiles_done - done_before < count; cycle++) begin
+      @(posedge core_clk);
+    end
+    if (tiles_done - done_before != count) begin
+      fail($sformatf("%0d of %0d tile-done descriptors came out after %s", tiles_done - done_before, count,
+                     cause));
+    end
+  endtask
+
   task automatic check_register_range(logic [15:0] address, int low, int high);
     logic [31:0] data;
     reg_read(address, data);
@@ -868,6 +905,9 @@
 
   // isp gaps and ready drops
   task automatic test_gaps();
+    int first;
+    int done_before;
+    int read_before;
     read_latency_min_ns = 100;
     read_latency_max_ns = 400;
     feed_drop_pct = 15;
@@ -887,6 +927,36 @@
     ret_gap_pct = 30;
     ret_gap_mode = 2;
     wait_tiles_done();
+    end_checks();
+
+    // desc_out_ready held low while frames of one tile each arrive
+    // pairing stops once the four-entry tile-done queue and the output register are full, so 13 tiles
+    // are issued, and the last 8 of them end with their done entries waiting. The lines come faster
+    // than the tiles, so the stripe queue fills and desc_in_ready may wait.
+    full_rate();
+    desc_wait_limit = 1_000_000;
+    configure_head(2, 256, 9);
+    set_heads(4'h4);
+    first = tiles.size();
+    done_before = tiles_done;
+    read_before = tiles_read;
+    desc_out_stall = 1;
+    for (int frame = 0; frame < 14; frame++) begin
+      plan_lines(2, frame, 0, 8);
+    end
+    commit_plans();
+    for (int cycle = 0; cycle < 150000 && tiles_read - read_before < 13; cycle++) begin
+      @(posedge core_clk);
+    end
+    repeat (2000) @(posedge core_clk);
+    check_held_tiles(first, 13, 13, "desc_out_ready low");
+    if (!desc_out_valid) begin
+      fail("desc_out_valid low with tile-done descriptors queued");
+    end
+    desc_out_stall = 0;
+    wait_descriptors(done_before, 14, "desc_out_ready rose");
+    wait_tiles_done();
+    desc_wait_limit = 2;
     end_checks();
   endtask
 
@@ -924,6 +994,8 @@
   task automatic test_sched();
     int rows[HEADS] = '{21, 25, 18, 19};
     int blocked;
+    int done_before;
+    int capacity;
     int expected[$];
     int first;
     int order[$];
@@ -1106,5 +1178,33 @@
     end
     expected.push_back(2);
     check_order(first, expected);
+    end_checks();
+
+    // isp holding every return until the tiles it can take have been fed
+    full_rate();
+    desc_wait_limit = 1_000_000;
+    set_heads(4'h2);
+    first = tiles.size();
+    done_before = tiles_done;
+    capacity = isp_capacity;
+    isp_return_hold = 1;
+    isp_capacity = 9 * TILE_ROWS * ROW_BEATS;
+    for (int frame = 4; frame < 14; frame++) begin
+      plan_lines(1, frame, 0, rows[1] - 1);
+    end
+    commit_plans();
+    for (int cycle = 0; cycle < 100000; cycle++) begin
+      if (tiles.size() - first >= 5 && feed_serial == tiles.size()) begin
+        break;
+      end
+      @(posedge core_clk);
+    end
+    repeat (2000) @(posedge core_clk);
+    check_held_tiles(first, 5, 8, "the isp returns held");
+    isp_return_hold = 0;
+    isp_capacity = capacity;
+    wait_descriptors(done_before, 10, "the isp returns resumed");
+    wait_tiles_done();
+    desc_wait_limit = 2;
     end_checks();
   endtask
