@@ -80,6 +80,7 @@ module sts_tb;
   int isp_capacity = 96;
   int ret_gap_pct = 0;
   int ret_gap_mode = 0;
+  bit isp_return_hold = 0;
   int desc_out_ready_pct = 100;
   bit desc_out_stall = 0;
   int desc_wait_limit = 2;
@@ -239,14 +240,15 @@ module sts_tb;
   stripe_t ready_stripes[HEADS][$];
   int next_tile[HEADS] = '{default: 0};
   int last_line[HEADS] = '{default: -1};
+  int line_height[HEADS] = '{default: 0};
   int next_stripe[HEADS] = '{default: 0};
   int line_errors[HEADS] = '{default: 0};
   bit line_errors_exact[HEADS] = '{default: 1};
   longint last_accept_qtr[HEADS] = '{default: 0};
   int tiles_expected = 0;
 
-  function automatic int stripes_of(int head);
-    return (height[head] + STRIPE_ROWS - 1) / STRIPE_ROWS;
+  function automatic int stripes_of(int rows);
+    return (rows + STRIPE_ROWS - 1) / STRIPE_ROWS;
   endfunction
 
   function automatic void line_accepted(logic [63:0] descriptor);
@@ -262,19 +264,23 @@ module sts_tb;
       line_errors[head]++;
       return;
     end
+
+    // the end of the previous frame is judged by the height its last line was taken with
     if (line == 0) begin
-      if (last_line[head] != -1 && last_line[head] != height[head] - 1) begin
-        line_errors[head] += 1 + stripes_of(head) - next_stripe[head];
+      if (last_line[head] != -1 && last_line[head] != line_height[head] - 1) begin
+        line_errors[head] += 1 + stripes_of(line_height[head]) - next_stripe[head];
       end
       next_stripe[head] = 0;
     end else if (line != last_line[head] + 1) begin
       line_errors[head]++;
     end
     last_line[head] = line;
-    while (next_stripe[head] < stripes_of(head)) begin
+    line_height[head] = height[head];
+
+    while (next_stripe[head] < stripes_of(line_height[head])) begin
       int needed = STRIPE_ROWS * next_stripe[head] + STRIPE_ROWS + MARGIN_ROWS - 1;
-      if (needed > height[head] - 1) begin
-        needed = height[head] - 1;
+      if (needed > line_height[head] - 1) begin
+        needed = line_height[head] - 1;
       end
       if (line < needed) begin
         break;
@@ -830,7 +836,7 @@ module sts_tb;
         if (return_gap > 0) begin
           return_gap--;
           isp_ret_valid <= 0;
-        end else if (isp_fifo.size() > 0 && core_cycle >= isp_fifo[0].due) begin
+        end else if (!isp_return_hold && isp_fifo.size() > 0 && core_cycle >= isp_fifo[0].due) begin
           isp_ret_valid <= 1;
           isp_ret_data <= isp_fifo[0].data;
           isp_ret_user <= isp_fifo[0].user;
@@ -996,6 +1002,9 @@ module sts_tb;
   bit ring_result_error = 0;
   bit probe_armed = 0;
   bit probe_next = 0;
+  bit probe_write = 0;
+  logic [15:0] probe_address = REG_ID;
+  logic [31:0] probe_data = '0;
   int probes_refused = 0;
 
   function automatic logic [63:0] foreign_flit();
@@ -1019,9 +1028,9 @@ module sts_tb;
         end
       end
       SLOT_PROBE: begin
-        if (!out_valid || out_flit != (sent | RETRY_BIT)) begin
-          fail($sformatf("request %h while the mailbox was busy came back as valid %b %h",
-                         sent, out_valid, out_flit));
+        if (!out_valid || !is_retry_answer(sent, out_flit)) begin
+          fail($sformatf("request %h behind a busy mailbox came back as valid %b %h, expected retry answer %h",
+                         sent, out_valid, out_flit, retry_answer(sent)));
         end else if (ring_state == RING_TAKEN) begin
           probes_refused++;
         end
@@ -1030,25 +1039,33 @@ module sts_tb;
         if (!out_valid) begin
           ring_state = RING_TAKEN;
           ring_wait = 0;
-        end else if (out_flit == (sent | RETRY_BIT)) begin
+        end else if (is_retry_answer(sent, out_flit)) begin
           ring_retries++;
           ring_state = RING_SEND;
           ring_delay = $urandom_range(3, 0);
         end else begin
-          fail($sformatf("request %h came back as %h", sent, out_flit));
+          fail($sformatf("request %h came back as %h, expected an empty slot or the retry answer %h", sent,
+                         out_flit, retry_answer(sent)));
           ring_state = RING_SEND;
         end
       end
       default: begin
         if (out_valid) begin
-          if (ring_state == RING_TAKEN && out_flit[55:48] == NODE && out_flit[47:32] == ring_request[47:32] &&
-              out_flit[56] == ring_request[56] && out_flit[63:60] == ring_request[63:60]) begin
+          if (ring_state == RING_TAKEN && out_flit[57] && out_flit[63:60] == ring_request[63:60]) begin
+            if (out_flit[55:48] != NODE || out_flit[47:32] != ring_request[47:32] ||
+                out_flit[56] != ring_request[56]) begin
+              fail($sformatf("response %h to request %h names another node, address or access", out_flit,
+                             ring_request));
+            end
             if (out_flit[58]) begin
+              if (out_flit[59]) begin
+                fail($sformatf("retry answer %h to request %h has error set", out_flit, ring_request));
+              end
               ring_retries++;
               ring_answer_retries++;
               ring_state = RING_SEND;
               ring_delay = $urandom_range(3, 0);
-            end else if (out_flit[57]) begin
+            end else begin
               if (ring_request[56] && !out_flit[59] && out_flit[31:0] != ring_request[31:0]) begin
                 fail($sformatf("write response %h does not carry the written data %h", out_flit,
                                ring_request[31:0]));
@@ -1057,8 +1074,6 @@ module sts_tb;
               ring_result_error = out_flit[59];
               ring_state = RING_IDLE;
               ring_complete = 1;
-            end else begin
-              fail($sformatf("flit %h in an empty slot is neither a response nor a retry", out_flit));
             end
           end else begin
             fail($sformatf("unexpected flit %h in an empty ring slot", out_flit));
@@ -1112,7 +1127,7 @@ module sts_tb;
         probe_armed = 0;
       end else if (probe_next) begin
         slot_kind[slot] = SLOT_PROBE;
-        slot_flit[slot] = make_flit(ring_tag + 4'd8, 0, 0, 0, 0, NODE, REG_ID, '0);
+        slot_flit[slot] = make_flit(ring_tag + 4'd8, 0, 0, 0, probe_write, NODE, probe_address, probe_data);
         probe_next = 0;
       end else if (chance(ring_foreign_pct)) begin
         slot_kind[slot] = SLOT_FOREIGN;
