@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000                  # a ceiling: twice the planned 48,000
+cells = 48000                  # about 48,000 planned
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail
