@@ -352,4 +352,8 @@ every run, row slots (new in 2.0)      row k+40 is requested only after beat 28 
                                        beat 28 of every eighth row
 line model (2.0)                       a configured but disabled head's lines are tracked, since
                                        its descriptors are still taken
+regs, kept credit at saturation (2.0)  ``CREDIT`` is read before the saturation section and an
+                                       all-ones credit is expected to be kept, since a tick can
+                                       fall between the all-ones and pattern writes of
+                                       ``CREDIT_CFG`` at some ring periods
 ====================================== ==========================================================
