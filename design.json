@@ -31,9 +31,11 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=backpressure", "+test=edges", "+test=split4k",
-                 "+test=errors", "+test=lines", "+test=regs", "+test=reset_core",
-                 "+test=reset_ring", "+test=reset_both", "+test=gaps", "+test=sched"]
+    "plusargs": ["+test=workload +seed=1 +ring_period_ns=10.03", "+test=backpressure +seed=20",
+                 "+test=edges +seed=3", "+test=split4k +seed=9", "+test=errors +seed=7",
+                 "+test=lines +seed=12", "+test=regs +seed=2", "+test=reset_core +seed=6",
+                 "+test=reset_ring +seed=18", "+test=reset_both +seed=24", "+test=gaps +seed=17",
+                 "+test=sched +seed=8"]
   },
   "spec": "doc/spec.rst",
   "model": "model/sts_model.py",

@@ -352,6 +352,13 @@ every run, row slots (new in 2.0)      row k+40 is requested only after beat 28 
                                        beat 28 of every eighth row
 line model (2.0)                       a configured but disabled head's lines are tracked, since
                                        its descriptors are still taken
+every run, ring clock (2.0)            the ring period is drawn from the seed between 9.5 and
+                                       10.5 ns, never within 25 ps of a whole number of core
+                                       periods after one to eight ring cycles, with a drawn start
+                                       and up to 25 ps of jitter on every edge. It was exactly
+                                       10 ns with one start, so ring edges met the core clock at
+                                       one phase. The runs have their own seeds, and workload
+                                       holds the mean period at 10.03 ns
 regs, kept credit at saturation (2.0)  ``CREDIT`` is read before the saturation section and an
                                        all-ones credit is expected to be kept, since a tick can
                                        fall between the all-ones and pattern writes of

@@ -44,7 +44,7 @@ $(ENABLE_SHARE)/obj/bench: scripts/enable_share/models.sv $(ENABLE_SHARE)/probed
 	  $(ENABLE_SHARE)/bind.sv $(BENCH_FILES) > $(ENABLE_SHARE)/build.log 2>&1
 
 $(ENABLE_SHARE)/workload.log: $(ENABLE_SHARE)/obj/bench
-	$< +verilator+seed+1 +test=workload +period_ns=1 > $@.new 2>&1
+	$< +verilator+seed+1 +test=workload +seed=1 +ring_period_ns=10.03 +period_ns=1 > $@.new 2>&1
 	mv $@.new $@
 
 # share of workload cycles in which each enable group loads, with the saving of a gate where the

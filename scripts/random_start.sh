@@ -9,7 +9,7 @@ if [ ! -x "$bench" ]; then
   echo "FAIL no bench binary at $bench"
   exit 1
 fi
-tests=$(python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
+tests=$(python3 -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
 if [ -z "$tests" ]; then
   echo "FAIL no tests in design.json"
   exit 1

@@ -101,11 +101,11 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/tile_switch_nine_cycles.patch"
-fails = "bench:run/test=split4k"
+fails = "bench:run/test=split4k,seed=9"
 
 [[fault]]
 patch = "tests/cases/line_errors_access_cycle_lost.patch"
-fails = "bench:run/test=lines"
+fails = "bench:run/test=lines,seed=12"
 
 [[fault]]
 patch = "tests/cases/revision_bit_wrong_tie.patch"

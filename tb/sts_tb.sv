@@ -56,7 +56,6 @@ module sts_tb;
   // run options
   string test_name = "workload";
   real period_ns = 1.0;
-  real ring_period_ns = 10.0;
   int seed = 1;
   longint watchdog_ns = 400_000;
 
@@ -97,10 +96,81 @@ module sts_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  initial begin
-    #(ring_period_ns * 0.37);
-    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  // ring clock
+  // Period, start and jitter come from the seed alone, so a run repeats exactly. A period that comes
+  // back within 25 ps of a core edge after one to eight ring cycles is drawn again, because its edges
+  // would meet the core and quarter clocks at only a few phases. +ring_period_ns pins the mean period.
+  real ring_period_ns = 10.0;
+  int ring_jitter_ps = 25;
+  int unsigned ring_random = 1;
+
+  function automatic int unsigned next_ring_random();
+    ring_random ^= ring_random << 13;
+    ring_random ^= ring_random >> 17;
+    ring_random ^= ring_random << 5;
+    return ring_random;
+  endfunction
+
+  function automatic bit ring_period_repeats(int period_ps, int core_ps);
+    for (int cycles = 1; cycles <= 8; cycles++) begin
+      int offset = (cycles * period_ps) % core_ps;
+      if (offset < ring_jitter_ps || core_ps - offset < ring_jitter_ps) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  initial begin : ring_clock
+    int core_ps;
+    int period_ps;
+    longint start_ps;
+    longint toggle_ps;
+    longint last_ps = 0;
+    core_ps = int'(period_ns * 1000.0);
+
+    // seed hash
+    ring_random = 32'(seed);
+    ring_random ^= ring_random >> 16;
+    ring_random *= 32'h85EB_CA6B;
+    ring_random ^= ring_random >> 13;
+    ring_random *= 32'hC2B2_AE35;
+    ring_random ^= ring_random >> 16;
+    if (ring_random == 0) begin
+      ring_random = 32'h9E37_79B9;
+    end
+
+    // period and start
+    do begin
+      period_ps = 9500 + int'(next_ring_random() % 1001);
+    end while (ring_period_repeats(period_ps, core_ps));
+    if ($value$plusargs("ring_period_ns=%f", ring_period_ns)) begin
+      period_ps = int'(ring_period_ns * 1000.0);
+    end
+    ring_period_ns = real'(period_ps) / 1000.0;
+    start_ps = longint'(ring_jitter_ps + 1) + longint'(next_ring_random() % 32'(period_ps));
+    $display("ring_clk period %0.3f ns, first rise at %0.3f ns (%0d ps after a core_clk rise), jitter %0d ps",
+             ring_period_ns, real'(start_ps) / 1000.0, (start_ps + longint'(core_ps / 2)) % longint'(core_ps),
+             ring_jitter_ps);
+
+    // rst_n of 32 core cycles must hold the ready level low for more than two ring periods
+    if (32.0 * period_ns <= 2.0 * ring_period_ns + 0.004 * ring_jitter_ps) begin
+      fail($sformatf("ring period %0.3f ns too long for a 32-cycle rst_n", ring_period_ns));
+    end
+
+    // every edge moved from its ideal time by up to the jitter, so the mean period holds
+    for (longint toggle = 0; ; toggle++) begin
+      toggle_ps = start_ps + toggle * longint'(period_ps) / 2 +
+                  longint'(next_ring_random() % 32'(2 * ring_jitter_ps + 1)) - longint'(ring_jitter_ps);
+      #(real'(toggle_ps - last_ps) / 1000.0);
+      last_ps = toggle_ps;
+      ring_clk = ~ring_clk;
+    end
   end
+
+  function automatic longint qtr_cycles_of_ring(int cycles);
+    return longint'($ceil((real'(cycles) * ring_period_ns + 0.002 * ring_jitter_ps) / (4.0 * period_ns)));
+  endfunction
 
   // failures
   int errors = 0;

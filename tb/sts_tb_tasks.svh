@@ -327,4 +327,9 @@
       "workload", "backpressure": watchdog_ns = 1_500_000;
       default: watchdog_ns = 600_000;
     endcase
+
+    // register accesses take longer on a slow ring
+    if (ring_period_ns > 10.0) begin
+      watchdog_ns = longint'(real'(watchdog_ns) * ring_period_ns / 10.0);
+    end
   endtask

@@ -450,7 +450,7 @@
     repeat (2500) @(posedge qtr_clk_out);
     elapsed_low = qtr_count - sent;
     reg_read(head_register(0, CREDIT), data);
-    elapsed_high = qtr_count - sent + 40;
+    elapsed_high = qtr_count - sent + qtr_cycles_of_ring(16);
     ticks_low = int'(elapsed_low / 1024);
     ticks_high = int'((elapsed_high + 1023) / 1024);
     if (int'(data[15:0]) < 3 * ticks_low || int'(data[15:0]) > 3 * ticks_high || data[31:16] != 0) begin
