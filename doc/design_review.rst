@@ -380,4 +380,15 @@ sched, held returns (new in 2.0)       the ISP model takes every beat of the til
                                        issued (5 to 8, and 6 in this build) before it returns
                                        any, and all 10 descriptors of head 1 come out in order
                                        once the returns resume
+every run, ring clock (2.0)            the ring period is drawn from the seed between 9.5 and
+                                       10.5 ns, never within 25 ps of a whole number of core
+                                       periods after one to eight ring cycles, with a drawn start
+                                       and up to 25 ps of jitter on every edge. It was exactly
+                                       10 ns with one start, so ring edges met the core clock at
+                                       one phase. The runs have their own seeds, and workload
+                                       holds the mean period at 10.03 ns
+regs, kept credit at saturation (2.0)  ``CREDIT`` is read before the saturation section and an
+                                       all-ones credit is expected to be kept, since a tick can
+                                       fall between the all-ones and pattern writes of
+                                       ``CREDIT_CFG`` at some ring periods
 ====================================== ==========================================================
