@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: scripts/random_start.sh BENCH_BINARY OUT_DIR [SEEDS]
-# Every bench test from random register values, one run for each seed, three at a time.
+# Every bench test from random register values, one run for each seed, three at a time. The seed also draws
+# the bench's traffic and its ring clock period, start and jitter.
 set -o pipefail
 bench=$1
 out=$2
@@ -22,7 +23,7 @@ for seed in $(seq 1 "$seeds"); do
     echo "$seed $test"
   done
 done | xargs -P 3 -n 2 sh -c '
-  timeout 300 "$0" +verilator+rand+reset+2 +verilator+seed+$1 +test=$2 +period_ns=1 > "'"$out"'/seed$1.$2.log" 2>&1
+  timeout 300 "$0" +verilator+rand+reset+2 +verilator+seed+$1 +seed=$1 +test=$2 +period_ns=1 > "'"$out"'/seed$1.$2.log" 2>&1
   echo "exit $?" >> "'"$out"'/seed$1.$2.log"' "$bench"
 
 failed=0
