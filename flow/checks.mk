@@ -31,12 +31,12 @@ reset-x: $(BUILD)/synth.v
 	python3 scripts/reset_x.py $< $(wildcard $(BUILD)/final.odb) --out $(CHECKS)/reset_x > $(CHECKS)/reset_x.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/reset_x.txt; exit $$status
 
-# skew, insertion delay, port registers and clock slew, one session for each mode and corner
+# skew, crossing skew, insertion delay and port registers, one session for each mode and corner
 clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 	@mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/clock_report_*.txt
 	status=0; \
-	for session in func_ss func_ff shift_ss shift_ff; do \
+	for session in func_ss func_tt func_ff shift_ss shift_tt shift_ff; do \
 	  CLOCK_DB=$< MODE=$${session%_*} CORNER=$${session#*_} REPORT=$(CHECKS)/clock_report_$$session.txt \
 	    $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_report_$$session.log 2>&1 || status=1; \
 	  cat $(CHECKS)/clock_report_$$session.txt || status=1; \
@@ -79,10 +79,17 @@ reset-x-case: $(BUILD)/synth.v
 	python3 tests/cases/netlist_faults.py reset-hold $< $(CHECKS)/cases/reset_hold.v --port desc_out_valid
 	$(call expect_failure,python3 scripts/reset_x.py $(CHECKS)/cases/reset_hold.v --out $(CHECKS)/cases/reset_x,$(CHECKS)/cases/reset_hold.txt,reset_hold.v pulse FAIL)
 
+# the report must fail on a tight skew limit, and in shift mode alone on a copy with a leaf of the half_clk tree
+# detoured through a delay chain while scan_mode is high
 clock-report-case: $(BUILD)/$(CLOCK_STAGE).odb
 	@mkdir -p $(CHECKS)/cases
 	$(call expect_failure,CLOCK_DB=$< SKEW_LIMIT_PS=5 REPORT=$(CHECKS)/cases/clock_skew_tight.txt $(CHECK_OPENROAD) scripts/clock_report.tcl,$(CHECKS)/cases/clock_skew_tight.log,skew [0-9.]* ps over 5)
-	$(call expect_failure,CLOCK_DB=$< MODE=shift CLOCK_SLEW_LIMIT_PS=10 REPORT=$(CHECKS)/cases/clock_slew_tight.txt $(CHECK_OPENROAD) scripts/clock_report.tcl,$(CHECKS)/cases/clock_slew_tight.log,FAIL clock slew)
+	DETOUR_DB=$< DETOUR_OUT=$(CHECKS)/cases/shift_detour.odb $(CHECK_OPENROAD) tests/cases/shift_clock_detour.tcl \
+	  > $(CHECKS)/cases/shift_detour.log 2>&1
+	$(call expect_failure,CLOCK_DB=$(CHECKS)/cases/shift_detour.odb MODE=shift CORNER=tt REPORT=$(CHECKS)/cases/shift_detour_shift.txt $(CHECK_OPENROAD) scripts/clock_report.tcl,$(CHECKS)/cases/shift_detour_shift.log,FAIL half_clk skew [0-9.]* ps over 80)
+	CLOCK_DB=$(CHECKS)/cases/shift_detour.odb MODE=func CORNER=tt REPORT=$(CHECKS)/cases/shift_detour_func.txt \
+	  $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS)/cases/shift_detour_func.log 2>&1; \
+	  grep -q '^clock report func' $(CHECKS)/cases/shift_detour_func.txt && ! grep -q 'FAIL half_clk' $(CHECKS)/cases/shift_detour_func.txt && echo "$(CHECKS)/cases/shift_detour_func.txt: detour not seen, as expected"
 
 slvt-share-case: $(BUILD)/$(SLVT_STAGE).odb
 	@mkdir -p $(CHECKS)/cases

@@ -14,15 +14,33 @@ set skew_limit [limit SKEW_LIMIT_PS 80]
 set core_insertion_limit [limit CORE_INSERTION_LIMIT_PS 350]
 set divided_insertion_limit [limit DIVIDED_INSERTION_LIMIT_PS 420]
 set offset_limit [limit PORT_OFFSET_LIMIT_PS 40]
-set slew_limit [limit CLOCK_SLEW_LIMIT_PS ""]
 
 # design and views of one corner
 read_db $database
-set flavour [dict get {ss SS ff FF} $corner]
+set flavour [dict get {ss SS tt TT ff FF} $corner]
 foreach vt {RVT LVT SLVT} {
-  foreach {family version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+  foreach {family version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${flavour}_nldm_$version
   }
+
+  # With SE held at 1 the condition on the ICG's falling arc disables its default arc, so in shift mode the timer
+  # passes no rising edge through a clock gate. A run-time copy of the view drops the condition.
+  set kit_view $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${flavour}_nldm_220123.lib
+  set own_view [file dirname $report_file]/liberty/[file tail $kit_view]
+  if {![file exists $own_view] || [file mtime $own_view] < [file mtime $kit_view]} {
+    set input [open $kit_view]
+    set text [read $input]
+    close $input
+    if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+      error "no conditional ICG arc in $kit_view"
+    }
+    file mkdir [file dirname $own_view]
+    set output [open $own_view.part w]
+    puts -nonewline $output $text
+    close $output
+    file rename -force $own_view.part $own_view
+  }
+  read_liberty $own_view
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 set clock_tree_built 1
@@ -73,135 +91,193 @@ set lines {}
 lappend lines "clock report, $mode mode, $corner corner, [file tail $database]"
 lappend lines "parasitics: $parasitics"
 
-# skew, insertion and port figures in the functional mode only
-if {$mode eq "func"} {
-  # clock arrival at every register clock pin, midway between early and late, and the late one for insertion
-  set middle {}
-  set late {}
-  set clock_pins {core_clk {} half_clk {} qtr_clk {} ring_clk {}}
-  set gated {core_clk 0 half_clk 0 qtr_clk 0 ring_clk 0}
-  set sram_pins {core_clk {} half_clk {} qtr_clk {} ring_clk {}}
-  foreach pin [all_registers -clock_pins] {
-    set master [[[$pin instance] cell] name]
-    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-    if {[string match ICG* $master] || [llength $clocks] != 1 || ![dict exists $clock_pins $clocks]} {
-      continue
-    }
-    set instance [get_full_name [$pin instance]]
-    set early_arrival [get_property $pin arrival_min_rise]
-    set late_arrival [get_property $pin arrival_max_rise]
-    dict set middle $instance [expr {($early_arrival + $late_arrival) / 2}]
-    dict set late $instance $late_arrival
-    dict set clock_of $instance $clocks
-    if {[string match fakeram* $master]} {
-      dict lappend sram_pins $clocks $instance
-    } else {
-      dict lappend clock_pins $clocks $instance
-    }
-    # a register that a clock gate drives directly is a leaf of that gate
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      if {[string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
-        dict incr gated $clocks
-      }
+# clocks of the mode
+# In shift mode scan_mode holds u_half_gate and u_qtr_gate open, so half_clk and qtr_clk are the scan clock on the
+# divided trees. Those trees are held to the divided clocks' insertion limit in both modes.
+set domains [list \
+  core_clk $core_insertion_limit core_clk \
+  half_clk $divided_insertion_limit divided \
+  qtr_clk $divided_insertion_limit divided \
+  ring_clk - -]
+set clock_pins {}
+set sram_pins {}
+set gated {}
+foreach {clock insertion_limit basis} $domains {
+  if {![llength [get_clocks -quiet $clock]]} {
+    lappend faults "$clock is not defined in $mode mode"
+  }
+  dict set clock_pins $clock {}
+  dict set sram_pins $clock {}
+  dict set gated $clock 0
+}
+
+# clock arrival at every register clock pin, midway between early and late, and the late one for insertion
+set middle {}
+set late {}
+set unclocked 0
+set multiple 0
+set no_arrival {}
+set worst_slew {0 -}
+foreach pin [all_registers -clock_pins] {
+  set master [[[$pin instance] cell] name]
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[string match ICG* $master]} {
+    continue
+  }
+  if {![llength $clocks]} {
+    incr unclocked
+    continue
+  }
+  if {[llength $clocks] > 1} {
+    incr multiple
+    continue
+  }
+  if {![dict exists $clock_pins $clocks]} {
+    continue
+  }
+  set instance [get_full_name [$pin instance]]
+  set early_arrival [get_property $pin arrival_min_rise]
+  set late_arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early_arrival] || ![string is double -strict $late_arrival]
+      || abs($early_arrival) > 1e6 || abs($late_arrival) > 1e6} {
+    lappend no_arrival [get_full_name $pin]
+    continue
+  }
+  dict set middle $instance [expr {($early_arrival + $late_arrival) / 2}]
+  dict set late $instance $late_arrival
+  dict set clock_of $instance $clocks
+  if {[string match fakeram* $master]} {
+    dict lappend sram_pins $clocks $instance
+  } else {
+    dict lappend clock_pins $clocks $instance
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > [lindex $worst_slew 0]} {
+      set worst_slew [list $slew [get_full_name $pin]]
     }
   }
-
-  lappend lines "arrivals in ps from the core_clk or ring_clk port at the rising edge, midway between early and late"
-  lappend lines "with the 5% derates, and insertion delay as the latest late arrival"
-  lappend lines ""
-
-  # skew and insertion delay within each domain
-  lappend lines [format "%-22s %6s %8s %8s %8s %8s %8s %9s %8s  %s" domain sinks min max mean skew limit insertion limit result]
-  set means {}
-  foreach {label clock with_srams insertion_limit} [list \
-      core_clk core_clk 0 $core_insertion_limit \
-      half_clk half_clk 0 $divided_insertion_limit \
-      qtr_clk qtr_clk 0 $divided_insertion_limit \
-      ring_clk ring_clk 0 -] {
-    set instances [dict get $clock_pins $clock]
-    if {$with_srams} {
-      set instances [concat $instances [dict get $sram_pins $clock]]
+  # a register that a clock gate drives directly is a leaf of that gate
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      dict incr gated $clocks
     }
-    if {![llength $instances]} {
-      lappend faults "$label reaches no register"
-      continue
-    }
-    set values [lmap instance $instances {dict get $middle $instance}]
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {!$with_srams} {
-      dict set means $clock $mean
-    }
-    set insertion [tcl::mathfunc::max {*}[lmap instance $instances {dict get $late $instance}]]
-    set skew [expr {$high - $low}]
-    set result pass
-    if {$skew > $skew_limit} {
-      set result FAIL
-      lappend faults [format "%s skew %.1f ps over %s" $label $skew $skew_limit]
-    }
-    if {$insertion_limit ne "-" && $insertion > $insertion_limit} {
-      set result FAIL
-      lappend faults [format "%s insertion delay %.1f ps over %s" $label $insertion $insertion_limit]
-    }
-    lappend lines [format "%-22s %6d %8.1f %8.1f %8.1f %8.1f %8s %9.1f %8s  %s" \
-      $label [llength $instances] $low $high $mean $skew $skew_limit $insertion $insertion_limit $result]
   }
-  lappend lines [format "registers that a clock gate drives: %s" [join [lmap {clock count} $gated {format "%s %d" $clock $count}] ", "]]
+}
+if {[llength $no_arrival]} {
+  lappend faults [format "%d register clock pins have a clock but no arrival, first %s" \
+    [llength $no_arrival] [lindex $no_arrival 0]]
+}
 
-  # The SRAMs are clocked ahead of the flops on purpose, so that their inputs meet hold, and are held to
-  # sign-off's setup and hold at their pins rather than to the skew limit.
+lappend lines "arrivals in ps from the core_clk or ring_clk port at the rising edge, midway between early and late"
+lappend lines "with the 5% derates, and insertion delay as the latest late arrival"
+if {$mode eq "shift"} {
+  lappend lines "scan_mode holds the divider gates open, so half_clk and qtr_clk run at the scan clock's rate and"
+  lappend lines "their trees are held to the divided clocks' insertion limit"
+}
+lappend lines ""
+
+# skew and insertion delay within each domain
+lappend lines [format "%-22s %6s %8s %8s %8s %8s %8s %9s %8s  %-15s %s" \
+  domain sinks min max mean skew limit insertion limit "limit of" result]
+set means {}
+foreach {clock insertion_limit basis} $domains {
+  set instances [dict get $clock_pins $clock]
+  if {![llength $instances]} {
+    lappend faults "$clock reaches no register"
+    continue
+  }
+  set values [lmap instance $instances {dict get $middle $instance}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set means $clock $mean
+  set insertion [tcl::mathfunc::max {*}[lmap instance $instances {dict get $late $instance}]]
+  set skew [expr {$high - $low}]
+  set result pass
+  if {$skew > $skew_limit} {
+    set result FAIL
+    lappend faults [format "%s skew %.1f ps over %s" $clock $skew $skew_limit]
+  }
+  if {$insertion_limit ne "-" && $insertion > $insertion_limit} {
+    set result FAIL
+    lappend faults [format "%s insertion delay %.1f ps over %s (%s limit)" $clock $insertion $insertion_limit $basis]
+  }
+  lappend lines [format "%-22s %6d %8.1f %8.1f %8.1f %8.1f %8s %9.1f %8s  %-15s %s" \
+    $clock [llength $instances] $low $high $mean $skew $skew_limit $insertion $insertion_limit $basis $result]
+}
+lappend lines [format "registers that a clock gate drives: %s" [join [lmap {clock count} $gated {format "%s %d" $clock $count}] ", "]]
+lappend lines [format "register clock pins left out: %d without a clock, %d with more than one" $unclocked $multiple]
+
+# The SRAMs are clocked ahead of the flops on purpose, so that their inputs meet hold, and are held to
+# sign-off's setup and hold at their pins rather than to the skew limit.
+if {[dict exists $means core_clk]} {
   set offsets [lmap instance [dict get $sram_pins core_clk] {expr {[dict get $middle $instance] - [dict get $means core_clk]}}]
   if {[llength $offsets]} {
     lappend lines [format "SRAM clock pins against the core_clk mean: %d SRAMs, %.1f to %.1f ps" [llength $offsets] \
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
-  foreach port {half_clk_out qtr_clk_out} {
-    set arrival [get_property [sta::get_port_pin [get_ports $port]] arrival_max_rise]
+}
+foreach port {half_clk_out qtr_clk_out} {
+  set arrival [get_property [sta::get_port_pin [get_ports $port]] arrival_max_rise]
+  if {[string is double -strict $arrival]} {
     lappend lines [format "%-22s %6s %8s %8.1f  (forwarded clock at the port, late)" $port - - $arrival]
+  } else {
+    lappend faults "$port has no clock arrival"
   }
-  lappend lines ""
+}
+lappend lines ""
 
-  # skew between launch and capture registers of every crossing among the synchronous clocks
-  lappend lines "crossing skew: capture less launch arrival over the register pairs of the worst setup path and the worst"
-  lappend lines "hold path to each endpoint of the crossing"
-  lappend lines [format "%-22s %6s %8s %8s %8s %8s  %s" crossing pairs min max worst limit result]
-  foreach launch {core_clk half_clk qtr_clk} {
-    foreach capture {core_clk half_clk qtr_clk} {
-      if {$launch eq $capture} {
-        continue
-      }
-      set pairs {}
-      foreach side {max min} {
-        foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $side \
-            -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-          set start [get_full_name [[get_property $path startpoint] instance]]
-          set end [get_full_name [[get_property $path endpoint] instance]]
-          if {[dict exists $middle $start] && [dict exists $middle $end]} {
-            dict set pairs "$start $end" [expr {[dict get $middle $end] - [dict get $middle $start]}]
-          }
+# skew between launch and capture registers of every crossing among the synchronous clocks
+lappend lines "crossing skew: capture less launch arrival over the register pairs of the worst setup path and the worst"
+lappend lines "hold path to each endpoint of the crossing"
+lappend lines [format "%-22s %6s %8s %8s %8s %8s  %s" crossing pairs min max worst limit result]
+set crossings 0
+foreach launch {core_clk half_clk qtr_clk} {
+  foreach capture {core_clk half_clk qtr_clk} {
+    if {$launch eq $capture || ![llength [get_clocks -quiet $launch]] || ![llength [get_clocks -quiet $capture]]} {
+      continue
+    }
+    set pairs {}
+    set unmatched 0
+    foreach side {max min} {
+      foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $side \
+          -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set start [get_full_name [[get_property $path startpoint] instance]]
+        set end [get_full_name [[get_property $path endpoint] instance]]
+        if {[dict exists $middle $start] && [dict exists $middle $end]} {
+          dict set pairs "$start $end" [expr {[dict get $middle $end] - [dict get $middle $start]}]
+        } else {
+          incr unmatched
         }
       }
-      if {![dict size $pairs]} {
-        lappend lines [format "%-22s %6d  (no paths)" "$launch > $capture" 0]
-        continue
-      }
-      set differences [dict values $pairs]
-      set low [tcl::mathfunc::min {*}$differences]
-      set high [tcl::mathfunc::max {*}$differences]
-      set worst [expr {max(abs($low), abs($high))}]
-      set result pass
-      if {$worst > $skew_limit} {
-        set result FAIL
-        lappend faults [format "crossing %s to %s skew %.1f ps over %s" $launch $capture $worst $skew_limit]
-      }
-      lappend lines [format "%-22s %6d %8.1f %8.1f %8.1f %8s  %s" "$launch > $capture" [dict size $pairs] \
-        $low $high $worst $skew_limit $result]
     }
+    if {![dict size $pairs]} {
+      if {$unmatched} {
+        lappend faults "crossing $launch to $capture has $unmatched paths but no register pair with arrivals"
+      }
+      lappend lines [format "%-22s %6d  (no paths)" "$launch > $capture" 0]
+      continue
+    }
+    incr crossings
+    set differences [dict values $pairs]
+    set low [tcl::mathfunc::min {*}$differences]
+    set high [tcl::mathfunc::max {*}$differences]
+    set worst [expr {max(abs($low), abs($high))}]
+    set result pass
+    if {$worst > $skew_limit} {
+      set result FAIL
+      lappend faults [format "crossing %s to %s skew %.1f ps over %s" $launch $capture $worst $skew_limit]
+    }
+    lappend lines [format "%-22s %6d %8.1f %8.1f %8.1f %8s  %s" "$launch > $capture" [dict size $pairs] \
+      $low $high $worst $skew_limit $result]
   }
-  lappend lines ""
+}
+if {!$crossings} {
+  lappend faults "no crossing among the synchronous clocks has a timed path in $mode mode"
+}
+lappend lines ""
 
-  # port registers against their clock's mean arrival, the reset synchronizers aside
+# port registers against their clock's mean arrival, the reset synchronizers aside
+if {$mode eq "func"} {
   lappend lines "port registers: offset of each register on a port path from the mean arrival of its clock's flops"
   lappend lines [format "%-22s %-9s %9s %8s %8s  %-7s %s" interface clock registers worst limit result register]
   set offsets {}
@@ -221,9 +297,15 @@ if {$mode eq "func"} {
       if {$port in {rst_n ring_rst_n} || ![dict exists $clock_of $register]} {
         continue
       }
-      regexp {^([a-z]+_[a-z]+)} $port -> interface
+      if {![regexp {^([a-z]+_[a-z]+)} $port -> interface]} {
+        lappend faults "port $port belongs to no interface"
+        continue
+      }
       dict set offsets $interface $register [expr {[dict get $middle $register] - [dict get $means [dict get $clock_of $register]]}]
     }
+  }
+  if {![dict size $offsets]} {
+    lappend faults "no port path ends at a clocked register"
   }
   foreach interface [lsort [dict keys $offsets]] {
     set worst 0
@@ -243,95 +325,22 @@ if {$mode eq "func"} {
     lappend lines [format "%-22s %-9s %9d %8.1f %8s  %-7s %s" $interface [dict get $clock_of $worst_register] \
       [dict size [dict get $offsets $interface]] $worst $offset_limit $result $worst_register]
   }
-  lappend lines ""
-}
-
-# clock-path slew limits set in the sdc, and any given here
-set slew_limits {}
-set sdc_text [read [open constraints/$mode.sdc]]
-foreach line [split $sdc_text "\n"] {
-  if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
-    regexp {\s([0-9.]+)\s} "$line " -> value
-    set clocks [all_clocks]
-    if {[regexp {get_clocks\s+\{?([^\]\}]+)} $line -> names]} {
-      set clocks [get_clocks $names]
-    }
-    foreach clock $clocks {
-      set name [get_name $clock]
-      if {![dict exists $slew_limits $name] || $value < [dict get $slew_limits $name]} {
-        dict set slew_limits $name $value
-      }
-    }
-  }
-}
-if {$slew_limit ne ""} {
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    if {![dict exists $slew_limits $name] || $slew_limit < [dict get $slew_limits $name]} {
-      dict set slew_limits $name $slew_limit
-    }
-  }
-}
-
-# every pin of the clock trees from both clock ports, through buffers, inverters and clock gates
-if {![dict size $slew_limits]} {
-  lappend lines "clock slew: the sdc sets no clock-path transition limit, so none is judged"
 } else {
-  set tree_pins {}
-  set nets [list [[$block findBTerm core_clk] getNet] [[$block findBTerm ring_clk] getNet]]
-  set seen {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set instance [$iterm getInst]
-      set master [[$instance getMaster] getName]
-      lappend tree_pins "[$instance getName]/[[$iterm getMTerm] getName]"
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[regexp {^(BUF|INV|HB|CKINV)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
-        foreach output [$instance getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  set worst_margin ""
-  set over 0
-  foreach name $tree_pins {
-    set pin [get_pins $name]
-    set pin_limit ""
-    foreach clock [get_property $pin clocks] {
-      set clock_name [get_name $clock]
-      if {[dict exists $slew_limits $clock_name] && ($pin_limit eq "" || [dict get $slew_limits $clock_name] < $pin_limit)} {
-        set pin_limit [dict get $slew_limits $clock_name]
-      }
-    }
-    if {$pin_limit eq ""} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if {$worst_margin eq "" || $pin_limit - $slew < [lindex $worst_margin 0]} {
-      set worst_margin [list [expr {$pin_limit - $slew}] $name $slew $pin_limit]
-    }
-    if {$slew > $pin_limit} {
-      incr over
-      if {$over <= 10} {
-        lappend faults [format "clock slew %.1f ps at %s over %s" $slew $name $pin_limit]
-      }
-    }
-  }
-  lassign $worst_margin margin name slew pin_limit
-  lappend lines [format "clock slew: %d tree pins, worst %.1f ps at %s against %s, %d over" \
-    [llength $tree_pins] $slew $name $pin_limit $over]
+  lappend lines "port registers: judged in func mode, where the port budgets are"
 }
+lappend lines ""
+
+# Clock slew is judged by sign-off's clocks check at TT, so it is only printed here. A clock-path transition
+# limit in the sdc would need a judge of its own on the final layout, and stops this report until it has one.
+lassign $worst_slew slew name
+lappend lines [format "clock slew, not judged here: worst %.1f ps at %s among register clock pins" $slew $name]
+set sdc [open constraints/$mode.sdc]
+foreach line [split [read $sdc] "\n"] {
+  if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
+    lappend faults "constraints/$mode.sdc limits clock-path slew, which this report does not judge: $line"
+  }
+}
+close $sdc
 lappend lines ""
 
 foreach fault $faults {
