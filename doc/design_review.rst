@@ -79,7 +79,7 @@ reset_ring, reset_both, gaps and sched.
        meets 80 ps of skew, beyond the 50 ps that sign-off allows port registers.
      - Port registers are held within 40 ps of their clock's mean arrival, and clock slew at register
        pins to 60 ps at TT.
-     - clock script at SS and FF, sign-off timing (port skew, clock slew)
+     - own clock report, sign-off timing (port skew, clock slew at TT)
    * - R8
      - minor
      - At a row boundary the overlap reads of the next row and the writes of the current row's last
@@ -185,8 +185,8 @@ reset_ring, reset_both, gaps and sched.
      - Each gate drives at most 24 registers within 60 um without a buffer, clones share the rest, and
        the builder takes each gate for a register; early gates get a buffer ahead of the clock pin.
        Port registers and the capture registers of the crossings stay ungated.
-     - own clock report at SS and FF in both modes, on the routed trees in the flow and in
-       ``make signoff``; sign-off port skew and hold
+     - own clock report on the routed trees, in the flow and in ``make signoff``; sign-off port
+       skew and hold
    * - R18
      - serious
      - A gate in front of an SRAM clocks it later than the registers that launch into it, worsening the

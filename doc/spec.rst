@@ -707,15 +707,25 @@ port registers from their clock's mean arrival      40 ps
 clock slew at register pins, at TT                  60 ps
 =================================================== ==========
 
-All figures are maximums. Sign-off holds port registers within 5% of their
-clock's period (50 ps for ``core_clk``) of the mean, and the 40 ps target keeps
-a margin below that. The crossing skew, insertion delay and clock slew are
-measured by the project's own clock script on the routed database, at every
-corner and in both modes, and the flow runs the same script at SS and FF on the
-database that the ECO stages leave and stops on any miss before finishing. The
-SRAM clock pins are clocked ahead of the flops on purpose and are not held to
-the skew limit. The script lists their offset from the ``core_clk`` mean, and
-sign-off times setup and hold at their pins.
+All figures are maximums. Clock slew is judged by sign-off's clocks check at
+TT in both modes, at every register clock pin other than the SRAMs'. Sign-off
+holds port registers within 5% of their clock's period (50 ps for
+``core_clk``) of the mean, and the 40 ps target keeps a margin below that.
+
+The skew within each domain, the crossing skew and the insertion delay are
+measured by the project's own clock script on the routed database at SS, TT
+and FF in both modes (``make clock-report``), and the port-register offsets in
+functional mode at the same corners. The flow runs the script in functional
+mode at SS and FF on the clock ECO stage's database and stops on any miss
+before finishing. In shift mode ``scan_mode`` holds the divider gates open, so
+``half_clk`` and ``qtr_clk`` are the scan clock on their own trees. They are
+held to the divided clocks' insertion limit in both modes. A session fails
+when a clock, its sinks or one of its figures cannot be found. The script
+prints the worst clock slew for information only.
+
+The SRAM clock pins are clocked ahead of the flops on purpose and are not held
+to the skew limit. The script lists their offset from the ``core_clk`` mean,
+and sign-off times setup and hold at their pins.
 
 Power grid
 ----------
@@ -993,7 +1003,7 @@ ECO               sizing, net splitting, repair and hold at SS, then hold at FF,
                   session on the extracted wires, and routing of the changed nets only
 clock ECO         the clock tree stage's branch-net rule applied again to the routed database,
                   which is routed again only where a register moved, then the own clock report
-                  at SS and FF on the routed trees, which stops the flow on a miss
+                  on the routed trees, which stops the flow on a miss
 finishing         fill, extraction, GDS, LEF, Liberty and the hand-off constraints
 later ECO         changes on the frozen database by script, with any RTL change as a patch
 ================= ===========================================================================
