@@ -391,4 +391,13 @@ regs, kept credit at saturation (2.0)  ``CREDIT`` is read before the saturation 
                                        all-ones credit is expected to be kept, since a tick can
                                        fall between the all-ones and pattern writes of
                                        ``CREDIT_CFG`` at some ring periods
+reset_core, held response (new in 2.0) a ring kept full of foreign flits holds back the response
+                                       of a finished read or write of ``DEADLINE`` while
+                                       ``rst_n`` is low for 32 core cycles, from 0 to 9 core
+                                       cycles after a ring edge. The first empty slot, 8 ring
+                                       cycles after the release, must carry the retry answer
+                                       (data aside for a read), and a read in the next slot must
+                                       be taken and return 0, since the reset clears a write
+                                       that had already completed. The write is then sent again
+                                       and must read back
 ====================================== ==========================================================

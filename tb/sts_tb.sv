@@ -1049,6 +1049,8 @@ module sts_tb;
   localparam int SLOT_REQUEST = 1;
   localparam int SLOT_PROBE = 2;
   localparam int SLOT_FOREIGN = 3;
+  localparam int SLOT_GAP = 4;
+  localparam int SLOT_FOLLOW = 5;
   localparam int RING_IDLE = 0;
   localparam int RING_SEND = 1;
   localparam int RING_SENT = 2;
@@ -1077,6 +1079,13 @@ module sts_tb;
   logic [31:0] probe_data = '0;
   int probes_refused = 0;
 
+  // full ring, then one empty slot and a request right behind it
+  bit ring_fill = 0;
+  bit gap_armed = 0;
+  bit follow_next = 0;
+  bit follow_taken = 0;
+  logic [63:0] follow_request = '0;
+
   function automatic logic [63:0] foreign_flit();
     logic [63:0] flit = {$urandom, $urandom};
     case ($urandom_range(2, 0))
@@ -1104,6 +1113,33 @@ module sts_tb;
         end else if (ring_state == RING_TAKEN) begin
           probes_refused++;
         end
+      end
+      SLOT_GAP: begin
+        if (ring_state != RING_TAKEN) begin
+          fail("empty slot after a full ring with no request in the mailbox");
+        end else if (!out_valid || !is_retry_answer(ring_request, out_flit)) begin
+          fail($sformatf("request %h held through rst_n left as valid %b %h in the first empty slot, expected %h",
+                         ring_request, out_valid, out_flit, retry_answer(ring_request)));
+        end
+        ring_state = RING_IDLE;
+        ring_complete = 1;
+      end
+      SLOT_FOLLOW: begin
+        ring_tag = sent[63:60];
+        ring_request = sent;
+        ring_complete = 0;
+        ring_retries = 0;
+        ring_answer_retries = 0;
+        if (!out_valid) begin
+          ring_state = RING_TAKEN;
+          ring_wait = 0;
+        end else begin
+          fail($sformatf("request %h in the slot after the retry answer came back as %h, expected an empty slot",
+                         sent, out_flit));
+          ring_state = RING_SEND;
+          ring_delay = 0;
+        end
+        follow_taken = 1;
       end
       SLOT_REQUEST: begin
         if (!out_valid) begin
@@ -1155,6 +1191,7 @@ module sts_tb;
 
   always @(posedge ring_clk) begin : ring_master
     int slot;
+    bit occupied;
     ring_edge++;
     slot = int'(ring_edge % 4);
     if (!ring_rst_n) begin
@@ -1189,7 +1226,15 @@ module sts_tb;
       end
 
       slot_kind[slot] = SLOT_EMPTY;
-      if (ring_state == RING_SEND && ring_delay == 0) begin
+      if (follow_next) begin
+        slot_kind[slot] = SLOT_FOLLOW;
+        slot_flit[slot] = follow_request;
+        follow_next = 0;
+      end else if (gap_armed) begin
+        slot_kind[slot] = SLOT_GAP;
+        gap_armed = 0;
+        follow_next = 1;
+      end else if (ring_state == RING_SEND && ring_delay == 0) begin
         slot_kind[slot] = SLOT_REQUEST;
         slot_flit[slot] = ring_request;
         ring_state = RING_SENT;
@@ -1199,15 +1244,16 @@ module sts_tb;
         slot_kind[slot] = SLOT_PROBE;
         slot_flit[slot] = make_flit(ring_tag + 4'd8, 0, 0, 0, probe_write, NODE, probe_address, probe_data);
         probe_next = 0;
-      end else if (chance(ring_foreign_pct)) begin
+      end else if (ring_fill || chance(ring_foreign_pct)) begin
         slot_kind[slot] = SLOT_FOREIGN;
         slot_flit[slot] = foreign_flit();
       end
       if (ring_state == RING_SEND && ring_delay > 0) begin
         ring_delay--;
       end
-      ring_in_valid <= slot_kind[slot] != SLOT_EMPTY;
-      ring_in_flit <= slot_kind[slot] != SLOT_EMPTY ? slot_flit[slot] : '0;
+      occupied = slot_kind[slot] != SLOT_EMPTY && slot_kind[slot] != SLOT_GAP;
+      ring_in_valid <= occupied;
+      ring_in_flit <= occupied ? slot_flit[slot] : '0;
     end
   end
 

@@ -690,6 +690,48 @@
     end_checks();
   endtask
 
+  // rst_n while a full ring holds back the response of a finished access
+  task automatic held_response(bit write, int phase);
+    logic [15:0] address = head_register(phase % HEADS, DEADLINE);
+    logic [31:0] value = 32'h5A00_0000 + 32'h0001_0101 * phase + (write ? 32'h0080_0000 : 0);
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    if (!write) begin
+      reg_write(address, value);
+    end
+    ring_fill = 1;
+    fork
+      ring_access(write, address, value, data, error, cut);
+      begin
+        // the access is over six ring cycles after its request at the latest
+        wait (ring_state == RING_TAKEN);
+        repeat (8) @(posedge ring_clk);
+        repeat (phase) @(posedge core_clk);
+        core_reset(32);
+
+        // the node can send again five ring cycles after the release at the latest
+        repeat (8) @(posedge ring_clk);
+        follow_request = make_flit(ring_tag + 4'd1, 0, 0, 0, 0, NODE, address, '0);
+        follow_taken = 0;
+        ring_fill = 0;
+        gap_armed = 1;
+      end
+    join
+
+    // next access in the slot behind the retry answer
+    wait (follow_taken);
+    wait (ring_complete);
+    if (ring_result_error || ring_result != 0) begin
+      fail($sformatf("%s of %h held through rst_n at phase %0d: the next read returned %h error %b, expected 0",
+                     write ? "write" : "read", address, phase, ring_result, ring_result_error));
+    end
+    if (write) begin
+      reg_write(address, value);
+      reg_expect(address, value);
+    end
+  endtask
+
   // rst_n alone in mid-traffic
   task automatic test_reset_core();
     int serial;
@@ -742,6 +784,12 @@
     end
     commit_plans();
     wait_tiles_done();
+
+    // responses held through rst_n, the reset falling in ten phases of ring_clk
+    for (int phase = 0; phase < 10; phase++) begin
+      held_response(0, phase);
+      held_response(1, phase);
+    end
     end_checks();
   endtask
 
