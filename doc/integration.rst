@@ -10,44 +10,17 @@ specification. Figures below come from run release_05 unless stated otherwise.
 Release 2.0
 -----------
 
-Release 2.0 is the next full-layer revision, on release 1.2's outline and
-pins. Its source keeps release 1.3's ``LINE_ERRORS`` and reads ``ID``
-0x53545320, whose low byte gives the full-layer revision (2) and the metal
-revision (0) (interface manual, global registers). It is neither laid out nor
-signed off, so no view of it exists yet. Releases 1.2 and 1.3, with their
-views, are built from commit 8e9f27a.
-
-Release 1.3
------------
-
-Release 1.3 is a metal-only change of release 1.2: ``LINE_ERRORS`` clears on
-any access and carries ``OVERFLOW`` in bit 16, and ``ID`` reads 0x53545302
-(interface manual, register map). Its base layers are release 1.2's, cell for
-cell, so release 1.3 drops in for release 1.2 pin for pin.
-
-================================== ==============================================
-view                               release 1.3
-================================== ==============================================
-``sts.lef``, pins, outline         unchanged: the abstract that release 1.3's
-                                   database writes equals release 1.2's
-                                   ``views/sts.lef`` byte for byte
-netlist (``sts.v``)                changed: 41 spare cells take on a function
-parasitics (``sts_CORNER.spef``)   changed on the rerouted nets
-timing views                       changed: ``eco/views/sts_*.lib`` and
-                                   ``eco/views/sts_*.sdc`` at commit 8e9f27a,
-                                   which the chip level must take again
-GDS                                changed on the metal and via masks below
-================================== ==============================================
-
-The masks that change are M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and
-M7. V7, M8, V8 and M9 stay as drawn, and every base layer (well to V0, the
-threshold implants and the cells' own M1, V1 and M2) is unchanged
-(``scripts/compare_masks.py`` on the GDS of both releases). M1 changes by
-the router's small patches at the pins of the used spare cells.
-
-The four ``OVERFLOW`` flags are spare flops that join scan chain 2, which grows
-from 1,579 to 1,583 flops, so a full load still takes 15.8 us. Every other
-chain, the scan ports and the test modes are as in release 1.2.
+Release 2.0 is the block's second full-layer revision. Its abstract is
+293.76 x 146.88 um, twice as wide as tall. That is 4.32 um wider than release
+1.2's and as tall, and every pin has moved (see Pins), so release 2.0 does not
+drop in for release 1.2. ``ID`` reads 0x53545320, whose low byte gives the
+full-layer revision (2) and the metal revision (0) (interface manual, global
+registers). For software it differs from release 1.2 in ``LINE_ERRORS``, which
+clears on any access and carries ``OVERFLOW`` in bit 16, as in release 1.3,
+and in the retry answer of the register ring, which now carries ``response``
+as well as ``retry`` (interface manual, register map and register ring flits).
+Releases 1.2 and 1.3 and their views are built from commit 8e9f27a, whose
+integration notes describe them.
 
 Hand-off views
 --------------
@@ -285,8 +258,9 @@ Register ring
 -------------
 
 The node answers to node number 0x10. A request that finds the node busy, or
-that arrives while the node or the register side is in reset, returns with
-``retry`` set and must be sent again.
+that arrives while the node or the register side is in reset, returns as a
+retry answer (``response`` and ``retry`` set, ``error`` low) and must be sent
+again.
 
 Scan
 ----
@@ -342,23 +316,6 @@ Every cell and tie net of the set is dont_touch. A change must clear that mark
 on what it rewires, since OpenDB refuses to disconnect a dont_touch net or
 cell. A spare flop that takes on a function joins the scan chain of its clock
 leaf (specification, Scan).
-
-Release 1.3 uses 41 of the 480 spare cells and leaves 439, with every unused
-cell still tied, clocked, open and dont_touch (``scripts/check_spares.py``
-with the change's list).
-
-=========== ===== =========================================================
-cluster     used  function
-=========== ===== =========================================================
-0, 1, 7, 8  33    per head: the flag flop, its set and clear, bit 0 of the
-                  count in the access cycle, the flag's term of read-data
-                  bit 16; the four flags' merge into bit 16
-2, 3        3     repeaters of the access decode to the west end; ``ID``
-                  bit 1
-4           3     access decode without ``write``
-10          1     ``ID`` bit 0
-14          1     read-data bit 16
-=========== ===== =========================================================
 
 Power
 -----

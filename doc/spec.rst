@@ -586,21 +586,27 @@ floorplan stage adds the spare set to the synthesized area before it sizes the
 core. The core grows in steps of 2.16 um in height, and on release 1.1's area
 one step more than its core would have taken the die over the outline goal of
 44,000 um2. Clock gating removed more area than the gates and the spare set
-add, so release 1.2 starts two steps smaller. The figures are from the
-floorplan stages of release_03 (release 1.1) and release_04 (release 1.2).
+add, so release 1.2 starts two steps smaller, and release 2.0 keeps its core.
+The die is twice as wide as tall too, with margins of 4.32 um east and west and
+2.16 um north and south. The figures are from the floorplan stages of
+release_03 (release 1.1), release_04 (release 1.2) and release_07 (release
+2.0).
 
-===================================== ============= ============= ==============================
-quantity                              release 1.1   release 1.2   derivation
-===================================== ============= ============= ==============================
-cells with scan flops and gates       8,183.5 um2   7,412.6 um2   floorplan stage
-spare set                             none          67.2 um2      32 clusters of 2.10 um2 at the
-                                                                    floorplan; 30 placed, 63.0 um2
-SRAM area                             14,044.8 um2  14,044.8 um2  10 x 16.72 um x 84 um
-core                                  289.44 x      285.12 x      twice as wide as tall, at
-                                      144.72 um     142.56 um     54% or just under
-die                                   43,782.0 um2  42,512.9 um2  core and 2.16 um each side
-starting utilization                  53.1%         53.0%         cells and SRAMs over the core
-===================================== ============= ============= ==============================
+===================================== ============= ============= ============= ==============================
+quantity                              release 1.1   release 1.2   release 2.0   derivation
+===================================== ============= ============= ============= ==============================
+cells with scan flops and gates       8,183.5 um2   7,412.6 um2   7,458.0 um2   floorplan stage
+spare set                             none          67.2 um2      67.2 um2      32 clusters of 2.10 um2 at the
+                                                                                  floorplan; 30 placed, 63.0 um2
+SRAM area                             14,044.8 um2  14,044.8 um2  14,044.8 um2  10 x 16.72 um x 84 um
+core                                  289.44 x      285.12 x      285.12 x      twice as wide as tall, at
+                                      144.72 um     142.56 um     142.56 um     54% or just under
+die                                   293.76 x      289.44 x      293.76 x      core and 2.16 um each side,
+                                      149.04 um     146.88 um     146.88 um     in release 2.0 4.32 um east
+                                      (43,782.0     (42,512.9     (43,147.5     and west
+                                      um2)          um2)          um2)
+starting utilization                  53.1%         53.0%         53.1%         cells and SRAMs over the core
+===================================== ============= ============= ============= ==============================
 
 On release 1.1's area, the core of 67 steps had 391.1 um2 of room
 (0.54 x 2 x 144.72 x 144.72 less the cells and SRAMs), and the rule was that
