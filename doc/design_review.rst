@@ -311,9 +311,11 @@ Release 1.3's bench was a patch of the locked bench, and in release 2.0 it is th
 written from the interface manual apart from the RTL change. Three expectations changed in release 1.3
 because its change request changed them, and they keep that form. Release 2.0 changes the ``ID``
 expectation and adds checks, some of them for mutants that survived further draws of the mutants check
-(``--seed 2`` to ``4``). The last six rows came with the mends of the fetch unit's done queue, the ring
-node's retry answer and the ``H`` that each head keeps with its current line, and each of their checks
-fails on the RTL before those mends (89b5630). No test is weakened.
+(``--seed 2`` to ``4``). The six rows from the ring requester to the held returns came with the mends
+of the fetch unit's done queue, the ring node's retry answer and the ``H`` that each head keeps with its
+current line, and each of their checks fails on the RTL before those mends (89b5630). The last three
+rows derive the stripe-queue checks from ``QUEUE_DEPTH``, so the same bench passes at depth 6 and at
+depth 10 (``make q10-function``). No test is weakened.
 
 ====================================== ==========================================================
 test                                   change and reason
@@ -380,4 +382,17 @@ sched, held returns (new in 2.0)       the ISP model takes every beat of the til
                                        issued (5 to 8, and 6 in this build) before it returns
                                        any, and all 10 descriptors of head 1 come out in order
                                        once the returns resume
+``QUEUE_STRIPES`` (2.0)                the bench's queue depth is the define ``STS_QUEUE_DEPTH``
+                                       when it is set, and 6 otherwise
+lines, full queue (2.0)                the frame behind the stalled feed has ten stripes more than
+                                       the queue holds (``H`` 1792 at depth 6, 2240 at depth 10).
+                                       Up to 8 of its single-tile stripes are issued while the
+                                       feed is stalled, so the queue fills with lines still
+                                       waiting at every accepted depth. ``QUEUE`` must also show
+                                       a next stripe equal to the tiles in flight plus the depth
+lines, disabled heads (2.0)            head 2 stops one entry short of full, at line
+                                       ``112*(QUEUE_DEPTH-1)+40``, and head 3 fills its queue at
+                                       line ``112*QUEUE_DEPTH+7``, the last needed row of stripe
+                                       ``QUEUE_DEPTH-1``. The lines and ``QUEUE`` values follow
+                                       from the depth (600, 679 and 680 at depth 6, as before)
 ====================================== ==========================================================

@@ -3,7 +3,11 @@ package sts_tb_pkg;
   localparam int TILE_ROWS = 128;
   localparam int STRIPE_ROWS = 112;
   localparam int MARGIN_ROWS = 8;
+`ifdef STS_QUEUE_DEPTH
+  localparam int QUEUE_STRIPES = `STS_QUEUE_DEPTH;
+`else
   localparam int QUEUE_STRIPES = 6;
+`endif
   localparam int ROW_BEATS = 34;
   localparam int ROW_SLOTS = 40;
   localparam int TILE_COLUMNS = 256;

@@ -334,11 +334,17 @@
     logic [31:0] data;
     int heights[3] = '{234, 138, 234};
     int previous;
+
+    // at most eight single-tile stripes leave the queue behind the stalled feed, so a frame of
+    // ten stripes more than the queue holds still has lines to send once it is full
+    int stall_rows = STRIPE_ROWS * (QUEUE_STRIPES + 10);
+    int short_line = STRIPE_ROWS * (QUEUE_STRIPES - 1) + 40;
+    int full_line = STRIPE_ROWS * QUEUE_STRIPES + MARGIN_ROWS - 1;
     moderate_traffic();
     power_up();
     configure_head(0, 256, 300);
     configure_head(1, 256, 300);
-    configure_head(2, 256, 1792);
+    configure_head(2, 256, stall_rows);
     set_heads(4'h7);
 
     plan_lines(0, 0, 0, 49);
@@ -400,7 +406,7 @@
     feed_stall = 1;
     desc_wait_limit = 1_000_000;
     desc_in_blocked = 0;
-    plan_lines(2, 0, 0, 1791);
+    plan_lines(2, 0, 0, stall_rows - 1);
     commit_plans();
     for (int cycle = 0; cycle < 40000 && !desc_in_blocked; cycle++) begin
       @(posedge core_clk);
@@ -412,27 +418,30 @@
       if (desc_in_ready) begin
         fail("desc_in_ready rose again with the stripe queue still full");
       end
+      reg_read(REG_STATUS, data);
       reg_read(head_register(2, QUEUE), queue);
-      if (queue[3:0] != QUEUE_STRIPES) begin
-        fail($sformatf("QUEUE of head 2 reads %h with the stripe queue full, expected %0d stripes", queue, QUEUE_STRIPES));
+      if (queue[3:0] != QUEUE_STRIPES || int'(queue[14:8]) != int'(data[11:8]) + QUEUE_STRIPES) begin
+        fail($sformatf("QUEUE of head 2 reads %h with %0d tiles in flight, expected %0d stripes queued behind them",
+                       queue, data[11:8], QUEUE_STRIPES));
       end
     end
     feed_stall = 0;
     wait_tiles_done();
 
-    // disabled heads still take lines, head 2 up to line 600 and head 3 until its queue is full
+    // disabled heads still take lines, head 2 until one entry short of full and head 3 until full
     desc_wait_limit = 2;
     set_heads(4'h3);
     configure_head(3, 256, 1792);
-    plan_lines(2, 1, 0, 600);
-    plan_lines(3, 0, 0, 679);
+    plan_lines(2, 1, 0, short_line);
+    plan_lines(3, 0, 0, full_line);
     commit_plans();
     wait_lines_sent();
-    reg_expect(head_register(2, QUEUE), {3'b0, 13'd600, 1'b0, 7'd5, 4'b0, 4'd5});
-    reg_expect(head_register(3, QUEUE), {3'b0, 13'd679, 1'b0, 7'd6, 4'b0, 4'd6});
+    reg_expect(head_register(2, QUEUE),
+               {3'b0, 13'(short_line), 1'b0, 7'(QUEUE_STRIPES - 1), 4'b0, 4'(QUEUE_STRIPES - 1)});
+    reg_expect(head_register(3, QUEUE), {3'b0, 13'(full_line), 1'b0, 7'(QUEUE_STRIPES), 4'b0, 4'(QUEUE_STRIPES)});
     desc_wait_limit = 1_000_000;
     desc_in_blocked = 0;
-    plan_line(3, 0, 680);
+    plan_line(3, 0, full_line + 1);
     commit_plans();
     for (int cycle = 0; cycle < 200 && !desc_in_blocked; cycle++) begin
       @(posedge core_clk);
@@ -442,7 +451,7 @@
     end
     set_heads(4'hF);
     wait_tiles_done();
-    reg_expect(head_register(3, QUEUE), {3'b0, 13'd680, 1'b0, 7'd6, 4'b0, 4'd0});
+    reg_expect(head_register(3, QUEUE), {3'b0, 13'(full_line + 1), 1'b0, 7'(QUEUE_STRIPES), 4'b0, 4'd0});
     end_checks();
 
     // H changed between frames of head 1, each frame's stripes following its own H
