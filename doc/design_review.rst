@@ -313,7 +313,7 @@ because its change request changed them, and they keep that form. Release 2.0 ch
 expectation and adds checks, some of them for mutants that survived further draws of the mutants check
 (``--seed 2`` to ``4``). The six rows from the ring requester to the held returns came with the mends
 of the fetch unit's done queue, the ring node's retry answer and the ``H`` that each head keeps with its
-current line, and each of their checks fails on the RTL before those mends (89b5630). The last three
+current line, and each of their checks fails on the RTL before those mends (89b5630). The last four
 rows derive the stripe-queue checks from ``QUEUE_DEPTH``, so the same bench passes at depth 6 and at
 depth 10 (``make q10-function``). No test is weakened.
 
@@ -395,4 +395,10 @@ lines, disabled heads (2.0)            head 2 stops one entry short of full, at 
                                        line ``112*QUEUE_DEPTH+7``, the last needed row of stripe
                                        ``QUEUE_DEPTH-1``. The lines and ``QUEUE`` values follow
                                        from the depth (600, 679 and 680 at depth 6, as before)
+gaps, held descriptors (2.0)           head 2 takes nine frames more than the queue holds (15 at
+                                       depth 6, where it took 14, and 19 at depth 10), and
+                                       ``desc_in_ready`` must fall while the done entries are
+                                       held, because no tile ends while the lines arrive and at
+                                       most 8 stripes leave the queue. With 14 frames at depth 10
+                                       the queue never filled
 ====================================== ==========================================================

@@ -917,6 +917,7 @@
     int first;
     int done_before;
     int read_before;
+    int frames = QUEUE_STRIPES + 9;
     read_latency_min_ns = 100;
     read_latency_max_ns = 400;
     feed_drop_pct = 15;
@@ -940,17 +941,19 @@
 
     // desc_out_ready held low while frames of one tile each arrive
     // pairing stops once the four-entry tile-done queue and the output register are full, so 13 tiles
-    // are issued, and the last 8 of them end with their done entries waiting. The lines come faster
-    // than the tiles, so the stripe queue fills and desc_in_ready may wait.
+    // are issued, and the last 8 of them end with their done entries waiting. No tile ends while the
+    // lines arrive, so at most 8 stripes leave the queue and nine frames more than it holds must fill
+    // it and make desc_in_ready wait.
     full_rate();
     desc_wait_limit = 1_000_000;
+    desc_in_blocked = 0;
     configure_head(2, 256, 9);
     set_heads(4'h4);
     first = tiles.size();
     done_before = tiles_done;
     read_before = tiles_read;
     desc_out_stall = 1;
-    for (int frame = 0; frame < 14; frame++) begin
+    for (int frame = 0; frame < frames; frame++) begin
       plan_lines(2, frame, 0, 8);
     end
     commit_plans();
@@ -962,8 +965,12 @@
     if (!desc_out_valid) begin
       fail("desc_out_valid low with tile-done descriptors queued");
     end
+    if (!desc_in_blocked) begin
+      fail($sformatf("desc_in_ready never fell while %0d frames of one stripe met a queue of %0d", frames,
+                     QUEUE_STRIPES));
+    end
     desc_out_stall = 0;
-    wait_descriptors(done_before, 14, "desc_out_ready rose");
+    wait_descriptors(done_before, frames, "desc_out_ready rose");
     wait_tiles_done();
     desc_wait_limit = 2;
     end_checks();
