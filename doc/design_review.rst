@@ -10,7 +10,7 @@ cells), R21 to R25 from a review of the plan of release 1.3 (the
 metal-only change of ``LINE_ERRORS`` and ``ID``), and R26 to R30 from a review of the plan of release 2.0
 (the 1.1 GHz grade, its source and the revision cells). Every fix is part of the specification. Every
 finding is covered by a testbench run or a layout or timing check, except R26 to R28 and the trial flip
-of R29, which belong to the layout of release 2.0 and have not been run. The testbench runs are named
+of R29, which belong to the 1.1 GHz layout of release 2.0 and have not been run. The testbench runs are named
 workload, backpressure, edges, split4k, errors, lines, regs, reset_core,
 reset_ring, reset_both, gaps and sched.
 
@@ -283,7 +283,9 @@ reset_ring, reset_both, gaps and sched.
      - The outline and pins stay, synthesis works to the area budget, and the floorplan stage stops
        above 55.5%.
      - Layout of release 2.0: size and floorplan checks in CI on the grade's first synthesis (not run
-       yet)
+       yet). The 1.0 GHz layout of release 2.0 (run release_07) keeps the core and a starting
+       utilization of 53.1%, which the floorplan check holds to 52.0 to 54.5%, but its die is 2:1, as the
+       specification's Floorplan section asks, 4.32 um wider than release 1.2's, so its pins moved
    * - R29
      - serious
      - The placement's tie repair replaces each revision bit's used tie with a new one named after its
@@ -293,7 +295,7 @@ reset_ring, reset_both, gaps and sched.
        placed beside its load in the read multiplexer.
      - ``make check-revision`` on the synthesized netlist and the placed design in CI, and
        ``check-revision-case`` (folded bit, repaired tie, wrong tie, distant tie). The trial flip of
-       bit 0 on the routed database belongs to the layout of release 2.0 (not run yet).
+       bit 0 on the routed database belongs to the 1.1 GHz layout of release 2.0 (not run yet).
    * - R30
      - serious
      - The source step edits the bench while a locked bench holds release 1.2's tests and ``ID``, and
