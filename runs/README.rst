@@ -57,6 +57,8 @@ release_06   sign-off        +95.7 core_clk   0         +15.3 (FF) 0         0 (
 source_01    placement       +4.9             0         not judged not run   not routed 7,473 (52.9%)
 source_02    function only   not timed        not timed not judged not run   not routed not built
 source_03    function only   not timed        not timed not judged not run   not routed not built
+hold_03      tree trial      not read         not read  not read   not run   not routed not read
+source_04    function only   not timed        not timed not judged not run   not routed not built
 ============ =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from
@@ -103,3 +105,5 @@ Records
 - source_01.rst: the source of release 2.0, its function checks, extra mutant draws and the flow through placement with the revision cells (source_01).
 - source_02.rst: the function checks again, with the register unit's better tests (source_02).
 - source_03.rst: the function checks on the bench that answers the survivors of three further mutant draws (source_03).
+- hold_03.rst: release 2.0's hold cells by endpoint, and a trial of the core tree brought up to half_clk at FF (hold_03).
+- source_04.rst: the mended source with its fault tests, the drawn ring clock and the function checks at ``QUEUE_DEPTH`` 6 and 10 (source_04).
