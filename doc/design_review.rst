@@ -45,9 +45,9 @@ reset_ring, reset_both, gaps and sched.
      - With the phase counter held in reset the divided clocks stop, so stale AXI and descriptor
        handshakes complete at the first divided edge after release, unseen by the reset logic. A
        netlist simulation from all ones meets this at power-up.
-     - The dividers run through reset. The gates are shut for four core cycles and the counter
-       cleared at assertion and again at release, so no period is shortened and the phase from
-       release is fixed.
+     - The dividers run through reset. The gates are shut and the counter restarted at assertion and
+       again at release, in the two windows of the clock unit's section, so no period is shortened
+       and the phase from release is fixed.
      - reset_core with the memory model holding the ready inputs high through reset, divider-phase
        assertion in every run, from random and all-ones starts
    * - R4

@@ -177,8 +177,8 @@ pulses with the half or quarter domain.
 
 The ring node passes every flit on one ``ring_clk`` cycle later, takes a request
 for node 0x10 into a one-entry mailbox and returns the response in the first
-empty slot. A request that finds the mailbox busy is passed on with ``retry``
-set. Toward the registers it runs a four-phase handshake whose request and
+empty slot. A request that finds the mailbox busy is passed on as a retry
+answer. Toward the registers it runs a four-phase handshake whose request and
 acknowledge cross through two-flop synchronizers, with the data held stable
 while they do. After its own reset, and whenever the synchronized
 register-side ready level has fallen during an access, the node answers every
@@ -350,31 +350,28 @@ The dividers keep running through reset, so every ``half_clk`` and ``qtr_clk``
 flop is reset on its own edges and the partners on ``half_clk_out`` and
 ``qtr_clk_out`` keep their clocks. When the synchronized ``rst_n`` asserts,
 and again at its release, the divider gates are shut and the phase counter
-restarts, which fixes the phase of the divided clocks from the release. The
-clock unit's section gives the two windows without a divided edge.
+restarts, which fixes the phase of the divided clocks from the release.
 
-In the following, E0 is the first ``core_clk`` rising edge at which the
-synchronizer's first stage samples ``rst_n`` high.
-
-* No divided clock rises at core edges E0+2 to E0+7, and the first rising
-  edge of ``half_clk``, ``qtr_clk``, ``half_clk_out`` and ``qtr_clk_out``
-  after that is at core edge E0+8. Edges at E0 and E0+1 still follow the
+* The clock unit's section gives the two windows without a divided edge, one
+  at the assertion and one at the release, and the first divided edge after
+  each, on ``half_clk``, ``qtr_clk``, ``half_clk_out`` and ``qtr_clk_out``
+  alike. Edges at the first two core edges after the release still follow the
   phase held in reset, because the synchronizer has not yet passed the
-  release. After E0+8
+  release. After the first divided edge
   ``half_clk`` rises at every second and ``qtr_clk`` at every fourth core edge,
   until the next assertion of ``rst_n``.
 * No period of a divided clock is ever shorter than 2 (``half_clk``) or 4
   (``qtr_clk``) core periods, and no high phase is shorter than that of
   ``core_clk``, whatever the timing of the assertion or release.
 * ``core_rst``, ``half_rst`` and ``qtr_rst`` are released together at one
-  common edge of the three clocks, the ``qtr_clk`` edge at E0+12. The cycle
-  by cycle sequence is given in the clock unit's section.
+  common edge of the three clocks, one ``qtr_clk`` period after the first
+  divided edge (E0+12 in the clock unit's release sequence).
 * No port accepts a transfer while the logic behind it is in reset. The ready
   outputs (``desc_in_ready``, ``rd_axi_rready``, ``wr_axi_bready``,
   ``isp_ret_ready``) and the valid outputs are low from shortly after the
   assertion until the logic is released. While ``ring_rst_n`` holds the ring
   node, flits still pass through it, and requests for its own node number
-  are answered with ``retry``.
+  are passed on as retry answers.
 
 ======================= ======================= ======================================================
 reset                   minimum length          reason
@@ -386,9 +383,9 @@ reset                   minimum length          reason
 ======================= ======================= ======================================================
 
 The ``rst_n`` figure is derived as follows. The assertion reaches the
-``qtr_clk`` domain after the synchronizer (two cycles), the four cycles with the
-gates shut and the wait for the next ``qtr_clk`` edge, at most 12 core cycles in
-any phase. The release takes effect at E0+12. A pulse of 32 core cycles
+``qtr_clk`` logic at L+12 in the clock unit's section, 12 core cycles after the
+synchronizer's first stage samples it, in any phase. The release takes effect
+at E0+12. A pulse of 32 core cycles
 therefore holds every domain in reset for at least 32 core cycles, that is at
 least seven ``qtr_clk`` edges, which clears every control pipeline of the
 quarter domain. During that time the register side drops its ready level. The
