@@ -108,8 +108,11 @@ dict for {net_name failing} [electrical_nets] {
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 read_spef $build/${start}_$corner.spef
+# The threshold-swap moves are left out: on release_07's routed database the first one stopped the
+# session with signal 11 in the global router's callback on the swapped cell (GlobalRouter::addDirtyNet
+# from dbInst::swapMaster).
 if {$corner eq "slow"} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap
 }
 # Buffers rather than delay cells here, since no setup repair follows the fast pass. At SS a delay cell
 # adds 90 to 170 ps, where a buffer adds about a third of that for the last picoseconds of hold.
