@@ -1,0 +1,99 @@
+Run release_07: release 2.0 at 1.0 GHz from an empty build folder (not finished)
+=================================================================================
+
+The flow ran from an empty build folder in one make invocation of the GDS and
+view targets (``make -j 2 gds views``, 8 threads), starting at 13:36 on the
+RTL and flow of commit 56fbc67: the three RTL mends of run source_04 and the
+2:1 die. Later commits change neither ``rtl/`` nor a stage script, except
+``flow/eco.tcl`` (below). The machine was shared with function runs for part of
+the time, and every stage took about twice as long as in run release_05.
+
+=============================== ============= =============
+stage                           release_05    release_07
+=============================== ============= =============
+synthesized cells               44,975        45,218
+core, die (um)                  285.12 x      285.12 x
+                                142.56,       142.56,
+                                289.44 x      293.76 x
+                                146.88        146.88
+starting utilization            53.0%         53.1%
+setup at placement (ideal)      not read      +16.7 ps
+register gates, clones          271, 201      269, 199
+hold cells after the tree       847           1,204
+hold cells after global routes  1,066         1,666
+setup on global routes          -17.5 ps      -5.9 ps
+global route overflow           0             0
+detailed routing                0 violations  0 violations
+setup, routed, extracted, SS    -7.25 ps      +17.96 ps
+=============================== ============= =============
+
+Detailed routing took 118 minutes, 44 of them in the first pass, and ended
+clean after seven passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18506.
+   [INFO DRT-0199]   Number of violations = 1872.
+   [INFO DRT-0199]   Number of violations = 860.
+   [INFO DRT-0199]   Number of violations = 26.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The hold cells grew by half against release 1.2, most on the write crossing
+from ``core_clk`` to ``half_clk``, and the final count will be over the
+project's bar of 1,500; run hold_03 gives the breakdown and a stopped trial.
+
+The ECO stage's slow pass read the routed wires at SS with +17.96 ps of setup
+and +51.67 ps of hold, and found the four metal-revision bits' inverters over
+the slew limit:
+
+.. code-block:: text
+
+   _64766_/A1                            320.00  526.55 -206.55 (VIOLATED)
+   _64764_/Y                             320.00  513.35 -193.35 (VIOLATED)
+   _64811_/B2                            320.00  450.82 -130.82 (VIOLATED)
+   _64810_/Y                             320.00  438.38 -118.38 (VIOLATED)
+   eco slow: _64764_ from INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R
+
+Each inverter takes its bit from a tie of the register unit, which global
+placement keeps in the west column, and sits beside it at x = 49 to 50 um,
+while the read multiplexer gate that it drives stands at x = 165 to 168 um, so
+its output net is about 117 um long. Placement's repair did not see the slew
+on its estimates. The placement stage puts each tie pair beside that inverter,
+the bit's only load, so a later metal revision still flips the bit at the tie;
+the long net is the inverter's.
+
+The pass then stopped in its setup repair:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 95 endpoints with setup violations.
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+    6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+
+The ECO stage's setup repair now leaves out the threshold-swap moves (commit
+6ae3c34), and make started the ECO stage again at 16:56 from the same routed
+database, with every earlier stage kept.
+
+The own clock report on a copy of the routed database (its own extraction,
+functional mode, before the ECO stage):
+
+============================== =========== =========== ======
+figure, ps                     SS          TT          limit
+============================== =========== =========== ======
+skew, ``core_clk``             40.4        37.0        80
+skew, ``half_clk``             33.1        32.1        80
+skew, ``qtr_clk``              42.5        36.4        80
+insertion, ``core_clk``        326.0       263.3       350
+insertion, ``half_clk``        315.5       256.9       420
+insertion, ``qtr_clk``         344.9       272.2       420
+worst crossing                 38.7        27.7        80
+port registers from the mean   13.8        11.4        40
+worst clock slew (shown only)  72.2        58.3
+============================== =========== =========== ======
+
+Not run yet: the rest of the ECO stage, the clock ECO stage, finishing, GDS,
+views, sign-off and the own checks on the final database.
