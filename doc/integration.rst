@@ -90,22 +90,25 @@ south-west corner.
 ====================================== ======= ===== ======= ===============
 pins                                   edge    layer count   position, um
 ====================================== ======= ===== ======= ===============
-``rd_axi_``                            north   M5    311     113.4 to 143.2
-``wr_axi_``                            north   M5    345     234.2 to 267.3
-``half_clk_out``                       north   M5    1       241.1
+``rd_axi_``                            north   M5    311     111.3 to 141.1
+``wr_axi_``                            north   M5    345     232.1 to 265.2
+``half_clk_out``                       north   M5    1       239.0
 ``isp_feed_``                          east    M4    101     58.3 to 67.9
 ``isp_ret_``                           east    M4    132     68.0 to 80.6
-``desc_in_``                           west    M4    66      87.3 to 148.3
-``desc_out_``                          west    M4    66      81.0 to 87.2
-``qtr_clk_out``                        west    M4    1       80.9
-``ring_clk``                           west    M4    1       80.8
-``ring_in_``                           west    M4    65      74.6 to 80.7
-``ring_out_``                          west    M4    65      68.2 to 74.5
-``ring_rst_n``                         west    M4    1       71.5
-``core_clk``                           south   M5    1       3.2
-``scan_``                              south   M5    18      6.2 to 42.1
-``rst_n``                              south   M5    1       41.2
+``desc_in_``                           west    M4    66      85.1 to 146.1
+``desc_out_``                          west    M4    66      78.8 to 85.0
+``qtr_clk_out``                        west    M4    1       78.7
+``ring_clk``                           west    M4    1       78.6
+``ring_in_``                           west    M4    65      72.3 to 78.5
+``ring_out_``                          west    M4    65      66.0 to 72.3
+``ring_rst_n``                         west    M4    1       69.3
+``core_clk``                           south   M5    1       5.3
+``scan_``                              south   M5    18      8.4 to 44.3
+``rst_n``                              south   M5    1       43.4
 ====================================== ======= ===== ======= ===============
+
+The positions are those of the placed database of run release_07, whose pins
+the later stages keep.
 
 Clocks
 ------
@@ -272,11 +275,13 @@ The block is full scan with eight chains. ``scan_mode``, ``scan_en`` and
 ====== =========== ====== ====================================================
 chains clock       flops  notes
 ====== =========== ====== ====================================================
-0 to 6 core_clk    1,579  each, the three synchronous domains mixed
+0 to 6 core_clk    1,588  each (1,587 in chain 6), the three synchronous domains
+                          mixed
 7      ring_clk    128    the ring node's own chain
 ====== =========== ====== ====================================================
 
-Both clocks shift at 10 ns, so a full load takes 15.8 us. Every chain inverts
+The chain lengths are those of run release_07's placed database. Both clocks
+shift at 10 ns, so a full load takes 15.9 us. Every chain inverts
 at each stage, since the kit's scan flops have only an inverting output, and
 ``scan_out`` is low while ``scan_en`` is low.
 
@@ -291,25 +296,25 @@ of cluster ``c`` named ``spare_c_0`` to ``spare_c_17``. Outputs are open and
 inputs are on the cluster's tie nets ``spare_c_low`` and ``spare_c_high``.
 The spare flops are clocked from a ``core_clk`` leaf and hold 0. The cells of
 a cluster lie within about 3 um of its centre. The centres are those of the
-tree-stage database of run release_04 (``scripts/check_spares.py``).
+routed database of run release_07.
 
 =========== ========================================= ====================== =============
 clusters    area                                      x of centres (um)      y (um)
 =========== ========================================= ====================== =============
-0 to 6      logic band, west to east                  21.8, 62.6, 103.2,     16.3
-                                                      144.0, 184.7, 225.4,
-                                                      266.3
+0 to 6      logic band, west to east                  24.0, 64.7, 105.4,     16.2
+                                                      146.1, 187.0, 227.8,
+                                                      268.5
 7 to 13     logic band, west to east                  as clusters 0 to 6     44.3
-14 to 17    west column                               23.3                   69.2, 90.8,
+14 to 17    west column                               25.5                   69.2, 90.8,
                                                                              112.4, 134.0
-18, 19      channel of ``u_bank0`` and ``u_bank1``    69.8                   80.1, 123.1
-20, 21      channel of ``u_bank2`` and ``u_bank3``    115.5                  80.1, 123.4
-22, 23      channel of ``u_overlap0`` and             161.1                  80.1, 123.2
+18, 19      channel of ``u_bank0`` and ``u_bank1``    72.2                   80.3, 123.2
+20, 21      channel of ``u_bank2`` and ``u_bank3``    117.7                  79.9, 123.2
+22, 23      channel of ``u_overlap0`` and             163.2                  79.9, 123.0
             ``u_overlap1``
-24, 25      channel of ``u_overlap2`` and             206.6                  79.9, 123.2
+24, 25      channel of ``u_overlap2`` and             208.6                  80.0, 123.4
             ``u_overlap3``
-26, 27      channel of ``u_stage0`` and ``u_stage1``  251.9                  79.8, 123.0
-28, 29      east strip                                281.7                  80.2, 123.1
+26, 27      channel of ``u_stage0`` and ``u_stage1``  254.1                  80.1, 123.4
+28, 29      east strip                                283.9                  80.2, 123.1
 =========== ========================================= ====================== =============
 
 Every cell and tie net of the set is dont_touch. A change must clear that mark
