@@ -25,6 +25,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 report_extracted $build/${start}_$corner.spef
 set block [ord::get_db_block]
 
+# The resizer reports each cell that it swaps or adds to the global router, which must hold the design's
+# nets first: without this, the first move of repair_timing on release_07's routed database stopped the
+# session with signal 11 in GlobalRouter::addDirtyNet. The incremental state is not ended, since
+# eco_route.tcl routes the changed nets in a session of its own.
+global_route -start_incremental
+
 # Slew and capacitance are judged on the extracted wires, which repair_design does not use for a net it
 # has not changed (EST-0027), so the failing nets are mended here first. repair_design then works on
 # placement estimates with a margin of 10%, and timing repair on the extracted wires again.
@@ -108,11 +114,8 @@ dict for {net_name failing} [electrical_nets] {
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 read_spef $build/${start}_$corner.spef
-# The threshold-swap moves are left out: on release_07's routed database the first one stopped the
-# session with signal 11 in the global router's callback on the swapped cell (GlobalRouter::addDirtyNet
-# from dbInst::swapMaster).
 if {$corner eq "slow"} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
 # Buffers rather than delay cells here, since no setup repair follows the fast pass. At SS a delay cell
 # adds 90 to 170 ps, where a buffer adds about a third of that for the last picoseconds of hold.
