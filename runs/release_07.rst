@@ -74,9 +74,23 @@ The pass then stopped in its setup repair:
     4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
     6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
 
-The ECO stage's setup repair now leaves out the threshold-swap moves (commit
-6ae3c34), and make started the ECO stage again at 16:56 from the same routed
-database, with every earlier stage kept.
+Started again at 16:56 from the same routed database with the threshold-swap
+moves left out, the pass stopped the same way at its first size-up move. A copy
+of the repair session on the routed database and its SPEF (``build/probe``)
+stopped there too with every guide cleared, without routing layers, with the
+flops held and without ``repair_design``: any resizer move reported its cell to
+a global router that held no net in that session. With ``global_route
+-start_incremental`` ahead of the repairs it ran through:
+
+.. code-block:: text
+
+   0* |  0 |  0 | ... |   17.963 | ... isp_feed_data\[61\]$_DFF_P_/D
+   final |  0 | 29 | ... |  102.611 | ... u_feed.hold_data\[1\]\[93\]$_D
+   worst slack max 102.61
+
+The ECO stage now starts the router's incremental state after reading the
+routed wires and keeps the threshold swaps (commit 3e28c01), and make started
+the ECO stage again at 17:21, with every earlier stage kept.
 
 The own clock report on a copy of the routed database (its own extraction,
 functional mode, before the ECO stage):
@@ -95,5 +109,6 @@ port registers from the mean   13.8        11.4        40
 worst clock slew (shown only)  72.2        58.3
 ============================== =========== =========== ======
 
-Not run yet: the rest of the ECO stage, the clock ECO stage, finishing, GDS,
-views, sign-off and the own checks on the final database.
+Not run yet when this record was written: the rest of the ECO stage, the
+clock ECO stage, finishing, GDS, views, sign-off and the own checks on the
+final database.

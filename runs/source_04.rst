@@ -64,3 +64,9 @@ The bench check's time includes the Verilator build, on a machine that was
 also routing. The survivor at both depths is the listed SRAM gate's test
 enable. The planted faults were run at depth 6 only. The lines and branches
 left out are ``sts_linebank.sv`` 92 and 93 and ``sts_stitch.sv`` 297 and 298.
+
+The three further draws of the mutants check (``--seed 2``, ``3`` and ``4``)
+on this bench caught 48, 49 and 49 of 50 and left the four survivors of run
+source_03: the stitch unit's tile-queue entry written in reset and
+``row_started`` (seed 2), ``pair_last`` (seed 3) and a second SRAM gate's test
+enable (seed 4).
