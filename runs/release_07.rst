@@ -109,6 +109,31 @@ port registers from the mean   13.8        11.4        40
 worst clock slew (shown only)  72.2        58.3
 ============================== =========== =========== ======
 
+The own four-state reset check fails on release_07's synthesized netlist
+(``make reset-x``), where it passed on the netlist of the RTL before the mends
+(commit 89b5630, synthesized again for this comparison):
+
+.. code-block:: text
+
+   rd_axi_arvalid              52.5         1999.85            7758  FAIL
+   FAIL rd_axi_arvalid: unknown in 7758 samples after 52.5 ns, last at 1999.85 ns
+   reset x synth.v power-up FAIL
+   reset x synth.v pulse FAIL
+
+Probed in the check's own simulation, ``half_rst`` is asserted for two
+``half_clk`` edges at the release (49 and 51 ns) while the earlier cycles are
+unknown, as the clock unit's page describes for a four-state power-up. The
+fetch unit's tile-queue read pointer takes the reset at the second edge, and
+goes unknown again after the release through the increment's enable, which
+the unit's state and the queue's write pointer feed. Synthesis recodes the
+fetch unit's state machine one-hot; a trial synthesis that keeps the RTL's
+encoding (``synth -nofsm``) failed the same way, so the flow is unchanged. The
+cause is not found. Sign-off's ``gatesim`` on the same netlist (two-state,
+from three random starts and from all ones) passed 44 of its 48 runs before
+this record was written (the four of ``sched`` were still running), so no
+failure from a random power-up state has been seen; the final netlist was not
+built.
+
 Not run yet when this record was written: the rest of the ECO stage, the
 clock ECO stage, finishing, GDS, views, sign-off and the own checks on the
 final database.
