@@ -125,10 +125,22 @@ Probed in the check's own simulation, ``half_rst`` is asserted for two
 unknown, as the clock unit's page describes for a four-state power-up. The
 fetch unit's tile-queue read pointer takes the reset at the second edge, and
 goes unknown again after the release through the increment's enable, which
-the unit's state and the queue's write pointer feed. Synthesis recodes the
-fetch unit's state machine one-hot; a trial synthesis that keeps the RTL's
-encoding (``synth -nofsm``) failed the same way, so the flow is unchanged. The
-cause is not found. Sign-off's ``gatesim`` on the same netlist (two-state,
+the unit's state and the queue's write pointer feed. A trial synthesis that
+keeps the state machines' RTL encoding (``synth -nofsm``) failed the same way,
+so the flow is unchanged. On that netlist the cause is the write pointer's
+wrap bit (``u_fetch.u_tile_queue.write_ptr[2]``), whose next-state logic folds
+the reset into the increment:
+
+.. code-block:: text
+
+   D = (wp2 | NOR2(a, r)) & (AND(b, r) | !wp2)
+   53.0 ns, qtr_rst asserted:  a 1  r x  b 0  wp2 x  D x
+
+With ``a`` high and ``b`` low under reset, ``D`` is ``wp2 & !wp2``, which is 0
+in a two-state design and unknown in a four-state simulation, so the pointer
+never becomes known and the unknown spreads to the fetch unit's state and to
+``rd_axi_arvalid``. The check fails on this pessimism, not on a state that
+silicon could keep. Sign-off's ``gatesim`` on the same netlist (two-state,
 from three random starts and from all ones) passed 44 of its 48 runs before
 this record was written (the four of ``sched`` were still running), so no
 failure from a random power-up state has been seen; the final netlist was not
