@@ -127,7 +127,8 @@ fetch unit's tile-queue read pointer takes the reset at the second edge, and
 goes unknown again after the release through the increment's enable, which
 the unit's state and the queue's write pointer feed. A trial synthesis that
 keeps the state machines' RTL encoding (``synth -nofsm``) failed the same way,
-so the flow is unchanged. On that netlist the cause is the write pointer's
+so the flow is unchanged. On that netlist, and alike on release_07's own, the
+cause is the write pointer's
 wrap bit (``u_fetch.u_tile_queue.write_ptr[2]``), whose next-state logic folds
 the reset into the increment:
 
