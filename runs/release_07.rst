@@ -93,7 +93,8 @@ routed wires and keeps the threshold swaps (commit 3e28c01), and make started
 the ECO stage again at 17:21, with every earlier stage kept.
 
 The own clock report on a copy of the routed database (its own extraction,
-functional mode, before the ECO stage):
+before the ECO stage), in the functional mode; the shift session at SS gave
+the same tree and crossing figures and passed too:
 
 ============================== =========== =========== ======
 figure, ps                     SS          TT          limit
