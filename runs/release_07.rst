@@ -143,10 +143,14 @@ in a two-state design and unknown in a four-state simulation, so the pointer
 never becomes known and the unknown spreads to the fetch unit's state and to
 ``rd_axi_arvalid``. The check fails on this pessimism, not on a state that
 silicon could keep. Sign-off's ``gatesim`` on the same netlist (two-state,
-from three random starts and from all ones) passed 44 of its 48 runs before
-this record was written (the four of ``sched`` were still running), so no
-failure from a random power-up state has been seen; the final netlist was not
-built.
+from three random starts and from all ones) passed all 48 runs; its half on
+the final netlist could not run, since no final database exists:
+
+.. code-block:: text
+
+   signoff run signoff/sts.toml --only gatesim -j 4
+   ERROR gatesim      12 of 13 items passed, 286 s
+           error final/build: files.odb: there is no file build/sts/final.odb
 
 Not run yet when this record was written: the rest of the ECO stage, the
 clock ECO stage, finishing, GDS, views, sign-off and the own checks on the
