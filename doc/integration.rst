@@ -5,7 +5,10 @@ Worsted-STS integration notes
 ``core_clk`` at its south-west corner, divides it by 2 and 4 itself and
 forwards the divided clocks to its AXI and descriptor partners. The ports and
 their behaviour are defined in the interface manual, and the internals in the
-specification. Figures below come from run release_05 unless stated otherwise.
+specification. The pins, scan chains and spare cells below are release 2.0's
+(run release_07). Release 2.0 is not signed off and has no views yet, so the
+timing, clock, boundary and power figures are still release 1.2's (run
+release_05).
 
 Release 2.0
 -----------
