@@ -152,6 +152,24 @@ the final netlist could not run, since no final database exists:
    ERROR gatesim      12 of 13 items passed, 286 s
            error final/build: files.odb: there is no file build/sts/final.odb
 
-Not run yet when this record was written: the rest of the ECO stage, the
-clock ECO stage, finishing, GDS, views, sign-off and the own checks on the
-final database.
+In the stage's third start the slow pass repaired setup at SS from +17.96 to
++102.61 ps and hold found nothing at SS:
+
+.. code-block:: text
+
+   eco slow: 27 cells added or resized, wires taken off 0 nets, 61 nets to route
+   [ERROR DRT-1231] Pin u_fetch.u_tile_queue.entries\[3\]\[22\]$_DFF_P_/SE does not have access point
+   eco slow: no access point at u_fetch.u_tile_queue.entries\[3\]\[22\]$_DFF_P_/SE, net9082 routed again
+   [INFO DRT-0199]   Number of violations = 726.
+
+The 61 nets of the changed cells had already lost their wires when the
+stage's own loop looked for them, which the router's incremental state does
+as it records the changed cells, so the loop took off none. The route stopped
+once on a scan-enable pin that the pass had not touched, as in releases 1.2's
+builds, and started again without that net's wires. It was still routing, in
+its second pass, when this record was written, and the fast pass had not
+started.
+
+Not run: the rest of the ECO stage, the clock ECO stage, finishing, GDS,
+views, sign-off and the own checks on the final database. The run ends here;
+the next one starts again from this routed database.
