@@ -162,10 +162,13 @@ In the stage's third start the slow pass repaired setup at SS from +17.96 to
    eco slow: no access point at u_fetch.u_tile_queue.entries\[3\]\[22\]$_DFF_P_/SE, net9082 routed again
    [INFO DRT-0199]   Number of violations = 726.
 
-The 61 nets of the changed cells had no wires left when the stage's own
-loop looked for them, so the loop took off none. What removed them was not
-looked into; the router's incremental state, new in this start, is the likely
-cause, and the next run must check that no other net lost its wires. The route stopped
+The nets of the changed cells had no wires left when the stage's own loop
+looked for them, so the loop took off none. Compared with the routed database,
+the repaired one has 61 nets without wires: the 60 nets of the 27 changed
+cells and ``net8551``, whose cells are all unchanged. What removed the wires
+was not looked into; the router's incremental state, new in this start, is
+the likely cause. Every one of the 61 is routed again by the pass, so no net
+is left open, but one more net than the repairs touched is rerouted. The route stopped
 once on a scan-enable pin that the pass had not touched, as in releases 1.2's
 builds, and started again without that net's wires. It was still routing, in
 its second pass, when this record was written, and the fast pass had not
