@@ -315,8 +315,9 @@ because its change request changed them, and they keep that form. Release 2.0 ch
 expectation and adds checks, some of them for mutants that survived further draws of the mutants check
 (``--seed 2`` to ``4``). The six rows from the ring requester to the held returns came with the mends
 of the fetch unit's done queue, the ring node's retry answer and the ``H`` that each head keeps with its
-current line, and each of their checks fails on the RTL before those mends (89b5630). The last four
-rows derive the stripe-queue checks from ``QUEUE_DEPTH``, so the same bench passes at depth 6 and at
+current line, and each of their checks fails on the RTL before those mends (89b5630). The next three
+rows come with the ring clock drawn from each run's seed and the reset of a held ring response. The last
+four rows derive the stripe-queue checks from ``QUEUE_DEPTH``, so the same bench passes at depth 6 and at
 depth 10 (``make q10-function``). No test is weakened.
 
 ====================================== ==========================================================
