@@ -59,7 +59,7 @@ source_02    function only   not timed        not timed not judged not run   not
 source_03    function only   not timed        not timed not judged not run   not routed not built
 hold_03      tree trial      not read         not read  not read   not run   not routed not read
 source_04    function only   not timed        not timed not judged not run   not routed not built
-release_07   ECO, running    +18.0 (routed)   not read  +51.7 (SS) 0         0 (router) not read
+release_07   ECO, stopped    +18.0 (routed)   not read  +51.7 (SS) 0         0 (router) not read
 ============ =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from

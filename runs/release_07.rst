@@ -170,9 +170,9 @@ was not looked into; the router's incremental state, new in this start, is
 the likely cause. Every one of the 61 is routed again by the pass, so no net
 is left open, but one more net than the repairs touched is rerouted. The route stopped
 once on a scan-enable pin that the pass had not touched, as in releases 1.2's
-builds, and started again without that net's wires. It was still routing, in
-its second pass, when this record was written, and the fast pass had not
-started.
+builds, and started again without that net's wires. The run was stopped at 18:54
+in that route's second pass (504 violations left at 70% of it), before the
+fast pass.
 
 Not run: the rest of the ECO stage, the clock ECO stage, finishing, GDS,
 views, sign-off and the own checks on the final database. The run ends here;
