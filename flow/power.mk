@@ -5,6 +5,7 @@ DESIGN ?= design.json
 QUEUE_DEPTH ?= 6
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+WORKLOAD_ARGS := $(shell python3 -c 'import json; print(next(a for a in json.load(open("$(DESIGN)"))["bench"]["plusargs"] if a.startswith("+test=workload")))')
 POWER ?= build/power
 POWER_SIGNOFF ?= build/signoff/sts
 ENABLE_SHARE := $(POWER)/enable_share
@@ -44,7 +45,7 @@ $(ENABLE_SHARE)/obj/bench: scripts/enable_share/models.sv $(ENABLE_SHARE)/probed
 	  $(ENABLE_SHARE)/bind.sv $(BENCH_FILES) > $(ENABLE_SHARE)/build.log 2>&1
 
 $(ENABLE_SHARE)/workload.log: $(ENABLE_SHARE)/obj/bench
-	$< +verilator+seed+1 +test=workload +seed=1 +ring_period_ns=10.03 +period_ns=1 > $@.new 2>&1
+	$< +verilator+seed+1 $(WORKLOAD_ARGS) +period_ns=1 > $@.new 2>&1
 	mv $@.new $@
 
 # share of workload cycles in which each enable group loads, with the saving of a gate where the
