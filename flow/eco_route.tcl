@@ -21,6 +21,9 @@ if {[open_nets] > 0} {
   # The router can stop on a pin without an access point on a net that the pass did not touch (DRT-1231 at
   # a skid-buffer flop's SE pin in the slow pass of run release_04). That net loses its wires too, and
   # the route starts again.
+  # The detailed router sweeps the whole die in each iteration however few nets are open (33 minutes an
+  # iteration at 8 threads in run release_07), so this route alone runs on 12 of the machine's 15 cores.
+  set_thread_count 12
   for {set attempt 0} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $build/${finish}_drc.rpt -verbose 1} message]
