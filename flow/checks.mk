@@ -31,6 +31,21 @@ reset-x: $(BUILD)/synth.v
 	python3 scripts/reset_x.py $< $(wildcard $(BUILD)/final.odb) --out $(CHECKS)/reset_x > $(CHECKS)/reset_x.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/reset_x.txt; exit $$status
 
+# Trial, outside the flow and CI: flow/synth.tcl with each synchronous reset mapped to a kept gate ahead
+# of the flop mapping (scripts/reset_gates.py), then the four-state reset check on that netlist.
+RESET_TRIAL ?= build/reset_gate_trial
+.PHONY: reset-gate-trial
+reset-gate-trial: flow/synth.tcl scripts/reset_gates.py
+	mkdir -p $(RESET_TRIAL)
+	python3 scripts/reset_gates.py > $(RESET_TRIAL)/reset_gates.v
+	sed 's|^# rvt flops that have a scan twin|yosys techmap -map $(RESET_TRIAL)/reset_gates.v t:\\$$_SDFF*\nyosys techmap\nyosys select -assert-none t:\\$$_SDFF*\n&|' \
+	  flow/synth.tcl > $(RESET_TRIAL)/synth.tcl
+	grep -q 'reset_gates.v' $(RESET_TRIAL)/synth.tcl
+	BUILD=$(RESET_TRIAL) yosys -q -l $(RESET_TRIAL)/synth.log -c $(RESET_TRIAL)/synth.tcl > /dev/null
+	grep -E 'cells$$|Chip area' $(RESET_TRIAL)/synth_stat.txt
+	python3 scripts/reset_x.py $(RESET_TRIAL)/synth.v --out $(RESET_TRIAL)/reset_x > $(RESET_TRIAL)/reset_x.txt 2>&1; \
+	  status=$$?; cat $(RESET_TRIAL)/reset_x.txt; exit $$status
+
 # skew, crossing skew, insertion delay and port registers, one session for each mode and corner
 clock-report: $(BUILD)/$(CLOCK_STAGE).odb
 	@mkdir -p $(CHECKS)

@@ -60,6 +60,7 @@ source_03    function only   not timed        not timed not judged not run   not
 hold_03      tree trial      not read         not read  not read   not run   not routed not read
 source_04    function only   not timed        not timed not judged not run   not routed not built
 release_07   ECO, stopped    +18.0 (routed)   not read  +51.7 (SS) 0         0 (router) not read
+reset_01     synthesis       not timed        not timed not judged not run   not routed not placed
 ============ =============== ================ ========= ========== ========= ========== ================
 
 Run place_04 took a newer feed unit with the same flow as place_03. Its one failing path runs from
@@ -109,3 +110,4 @@ Records
 - hold_03.rst: release 2.0's hold cells by endpoint, and a trial of the core tree brought up to half_clk at FF (hold_03).
 - source_04.rst: the mended source with its fault tests, the drawn ring clock and the function checks at ``QUEUE_DEPTH`` 6 and 10 (source_04).
 - release_07.rst: release 2.0 at 1.0 GHz from an empty build folder, through detailed routing; the ECO stage's crash and the revision inverters' slew (release_07).
+- reset_01.rst: a synthesis trial with each synchronous reset in a kept gate, on which the four-state reset check passes (reset_01).
