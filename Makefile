@@ -127,13 +127,12 @@ $(BUILD)/eco.hash: flow/eco.tcl flow/eco_route.tcl flow/settings.tcl constraints
   $(BUILD)/route.odb FORCE
 	$(call hash)
 
-# one pass a corner, slow then fast, each with its repairs and its routing in sessions of their own
+# one repair pass a corner, slow then fast, in sessions of their own, then one route of what both changed
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	rm -f $@
 	CORNER=slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco_slow.log
-	CORNER=slow $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_slow_route.log
 	CORNER=fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco_fast.log
-	CORNER=fast $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_fast_route.log
+	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route.log
 	$(call written,$@)
 
 # registers on long branch nets of the trees, moved below a leaf buffer on the routed database

@@ -1,8 +1,8 @@
 source flow/settings.tcl
 set build $::env(BUILD)
-set corner $::env(CORNER)
-set finish [dict get {slow eco_slow fast eco} $corner]
-read_db $build/${finish}_repaired.odb
+# the nets that the slow and fast passes changed, routed once, then timed at FF
+set corner fast
+read_db $build/eco_repaired.odb
 read_timing_one_corner $corner
 
 # Fresh guides for the nets without wires, and a detailed route of those, since the router keeps the
@@ -17,16 +17,13 @@ if {[open_nets] > 0} {
   # Where the kept wires fill the channels between the SRAMs, the new nets' guides overflow a few edges
   # even so, and 50 extra iterations left all 373 overflows of run eco_04 in place. Detailed routing moves
   # the neighbouring wires there, so the guides are taken as they are after a few iterations.
-  global_route -congestion_report_file $build/${finish}_congestion.rpt -verbose -allow_congestion -congestion_iterations 5
+  global_route -congestion_report_file $build/eco_congestion.rpt -verbose -allow_congestion -congestion_iterations 5
   # The router can stop on a pin without an access point on a net that the pass did not touch (DRT-1231 at
   # a skid-buffer flop's SE pin in the slow pass of run release_04). That net loses its wires too, and
   # the route starts again.
-  # The detailed router sweeps the whole die in each iteration however few nets are open (33 minutes an
-  # iteration at 8 threads in run release_07), so this route alone runs on 12 of the machine's 15 cores.
-  set_thread_count 12
   for {set attempt 0} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/${finish}_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break
@@ -44,7 +41,7 @@ if {[open_nets] > 0} {
   puts "eco $corner: no net to route"
 }
 check_antennas
-write_db $build/$finish.odb
+write_db $build/eco.odb
 
-# timing on the extracted wires of the pass
-report_extracted $build/${finish}_$corner.spef
+# timing at FF on the extracted wires
+report_extracted $build/eco_$corner.spef
