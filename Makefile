@@ -123,15 +123,23 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
 	$(call written,$@)
 
-$(BUILD)/eco.hash: flow/eco.tcl flow/eco_route.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc \
-  $(BUILD)/route.odb FORCE
+$(BUILD)/eco_repaired.hash: flow/eco.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(BUILD)/route.odb FORCE
 	$(call hash)
 
-# one repair pass a corner, slow then fast, in sessions of their own, then one route of what both changed
-$(BUILD)/eco.odb: $(BUILD)/eco.hash
+# one repair pass a corner, slow then fast, in sessions of their own
+$(BUILD)/eco_repaired.odb: $(BUILD)/eco_repaired.hash
 	rm -f $@
 	CORNER=slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco_slow.log
 	CORNER=fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco_fast.log
+	$(call written,$@)
+
+# then one route of the nets that either pass changed, every other wire held
+$(BUILD)/eco.hash: flow/eco_route.tcl flow/eco_metal_route.tcl flow/eco_metal_round.tcl flow/eco_metal_check.tcl \
+  flow/settings.tcl $(BUILD)/eco_repaired.odb FORCE
+	$(call hash)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	rm -f $@
 	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route.log
 	$(call written,$@)
 

@@ -5,8 +5,7 @@ set corner $::env(CORNER)
 # One corner a session, as sign-off times it, so that the forwarded clocks keep their own latency and
 # their port paths get hold repair too. The slow pass also repairs setup. The fast pass starts from the
 # slow pass's repaired database, whose changed nets have no wires yet and are timed without parasitics,
-# and one route after both passes routes the nets that either changed: each detailed route sweeps the
-# whole die (33 minutes an iteration in run release_07), however few nets it has.
+# and flow/eco_route.tcl then routes the nets that either pass changed, once.
 set start [dict get {slow route fast eco_slow_repaired} $corner]
 set finish [dict get {slow eco_slow fast eco} $corner]
 read_db $build/$start.odb

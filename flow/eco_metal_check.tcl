@@ -5,8 +5,9 @@ set_thread_count 4
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set rerouted [dict create]
+# keyed by the name as the checker's report gives it, without the escapes of a bus bit's name
 foreach name [split [string trim [read [open $::env(ECO_NETS)]]] "\n"] {
-  dict set rerouted $name 1
+  dict set rerouted [string map {\\ {}} $name] $name
 }
 
 # one box for each rerouted wire, grown by 1 um, and boxes that overlap merged
@@ -15,7 +16,7 @@ set boxes {}
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set iterator [odb::dbWirePathItr]
-dict for {name -} $rerouted {
+dict for {- name} $rerouted {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     utl::error FLW 88 "$name is no net of [file tail $::env(ECO_DB)]"

@@ -70,12 +70,33 @@ dict for {round round_names} $rounds {
   set input $output
 }
 
+# Supply nets, and the database's name of each net by the name that the checker's report gives, which
+# drops the escapes of a bus bit's name.
+set database [odb::dbDatabase_create]
+odb::read_db $database $::env(ECO_DB_IN)
+set special [dict create]
+set named [dict create]
+foreach net [[[$database getChip] getBlock] getNets] {
+  if {[$net isSpecial]} {
+    dict set special [$net getName] 1
+  }
+  dict set named [string map {\\ {}} [$net getName]] [$net getName]
+}
+odb::dbDatabase_destroy $database
+
 # The whole database is checked around the new wires, and a net that breaks a rule against a held wire is
 # routed again, with every other wire held and the marker's box blocked on its layer. Each repair round
 # keeps the boxes of the rounds before it.
 set blockages ${scratch}_blockages.txt
 close [open $blockages w]
+set checked $names
+set checked_file ${scratch}_checked.nets
 for {set repair 1} {1} {incr repair} {
+  # every net routed so far
+  set file [open $checked_file w]
+  puts $file [join [lsort -unique $checked] "\n"]
+  close $file
+  set ::env(ECO_NETS) $checked_file
   set ::env(ECO_DB) $input
   set ::env(ECO_MARKERS) ${scratch}_markers_$repair.txt
   if {[catch {exec openroad -no_init -exit flow/eco_metal_check.tcl 2>@1} log]} {
@@ -93,16 +114,35 @@ for {set repair 1} {1} {incr repair} {
   set repaired {}
   set file [open $blockages a]
   foreach marker $markers {
-    lassign $marker layer x0 y0 x1 y1 rule mine
-    lappend repaired {*}$mine
+    lassign $marker layer x0 y0 x1 y1 rule mine marker_nets
+    lappend repaired {*}[lmap name $mine {dict get $named $name}]
+    # With ECO_REPAIR_HELD, the held nets of a marker are routed again too, for a database whose cells have
+    # grown or moved under the held wires, and the router then judges the rule between them: the marker's
+    # box is blocked only where a supply net, which stays held, takes part.
+    if {[info exists ::env(ECO_REPAIR_HELD)]} {
+      set supply 0
+      foreach name $marker_nets {
+        set name [dict get $named $name]
+        if {[dict exists $special $name]} {
+          set supply 1
+        } else {
+          lappend repaired $name
+        }
+      }
+      if {!$supply} {
+        continue
+      }
+    }
     puts $file [list $layer [expr {$x0 - 0.05}] [expr {$y0 - 0.05}] [expr {$x1 + 0.05}] [expr {$y1 + 0.05}]]
   }
   close $file
   set repaired [lsort -unique $repaired]
+  lappend checked {*}$repaired
   puts "eco metal route: repair $repair of [llength $repaired] nets: $repaired"
   set ::env(ECO_ROUND_BLOCKAGES) $blockages
   set output ${scratch}_repair_$repair.odb
-  incr violations [route_round repair_$repair $repaired {} $input $output]
+  # the wires of this round stand, and the next check finds what an earlier round's router left
+  set violations [route_round repair_$repair $repaired {} $input $output]
   unset ::env(ECO_ROUND_BLOCKAGES)
   set input $output
 }

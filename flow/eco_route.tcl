@@ -1,47 +1,45 @@
 source flow/settings.tcl
 set build $::env(BUILD)
-# the nets that the slow and fast passes changed, routed once, then timed at FF
-set corner fast
-read_db $build/eco_repaired.odb
-read_timing_one_corner $corner
 
-# Fresh guides for the nets without wires, and a detailed route of those, since the router keeps the
-# wires that it finds in the database. Global routing counts those wires against the tracks, so the
-# layer adjustments of the routing stage are left off: with both, 615 hold buffers of run eco_04
-# overflowed 373 edges. Global routing is not held incremental around the repairs, since started ahead
-# of them it stopped repair_timing with GRT-0703.
-# A pass that changed nothing leaves no net open and is not routed again: the detailed route of such a
-# pass (slow corner, run eco_05) swept the whole die for 9.5 minutes and found nothing to do.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-if {[open_nets] > 0} {
-  # Where the kept wires fill the channels between the SRAMs, the new nets' guides overflow a few edges
-  # even so, and 50 extra iterations left all 373 overflows of run eco_04 in place. Detailed routing moves
-  # the neighbouring wires there, so the guides are taken as they are after a few iterations.
-  global_route -congestion_report_file $build/eco_congestion.rpt -verbose -allow_congestion -congestion_iterations 5
-  # The router can stop on a pin without an access point on a net that the pass did not touch (DRT-1231 at
-  # a skid-buffer flop's SE pin in the slow pass of run release_04). That net loses its wires too, and
-  # the route starts again.
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> name pin]} {
-      error $message
-    }
-    set net [[[[ord::get_db_block] findInst $name] findITerm $pin] getNet]
-    puts "eco $corner: no access point at $name/$pin, [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# The nets that the slow and fast passes left without wires, read from a database of their own, since the
+# session's own database is the routed one.
+set database [odb::dbDatabase_create]
+odb::read_db $database $build/eco_repaired.odb
+set names {}
+foreach net [[[$database getChip] getBlock] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend names [$net getName]
   }
+}
+odb::dbDatabase_destroy $database
+set file [open $build/eco.nets w]
+puts $file [join $names "\n"]
+close $file
+puts "eco route: [llength $names] nets to route"
+
+# Only those nets are routed, with every other net held as special wires (flow/eco_metal_route.tcl): the
+# detailed router sweeps the whole die in each iteration however few nets are open, 33 minutes an
+# iteration on release_07's database. A marker's held nets are routed again with the new ones
+# (ECO_REPAIR_HELD), since here cells have grown and moved under the held wires.
+if {[llength $names]} {
+  set ::env(ECO_REPAIR_HELD) 1
+  set ::env(ECO_DB_IN) $build/eco_repaired.odb
+  set ::env(ECO_NETS) $build/eco.nets
+  set ::env(ECO_DB_OUT) $build/eco_routed.odb
+  set pipe [open "|openroad -no_init -exit flow/eco_metal_route.tcl 2>@1"]
+  while {[gets $pipe line] >= 0} {
+    puts $line
+  }
+  if {[catch {close $pipe}]} {
+    utl::error FLW 43 "the route of the ECO stage's nets failed"
+  }
+  read_db $build/eco_routed.odb
 } else {
-  puts "eco $corner: no net to route"
+  read_db $build/eco_repaired.odb
 }
 check_antennas
 write_db $build/eco.odb
 
 # timing at FF on the extracted wires
-report_extracted $build/eco_$corner.spef
+read_timing_one_corner fast
+report_extracted $build/eco_fast.spef
