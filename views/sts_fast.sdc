@@ -44,11 +44,11 @@ set_multicycle_path -hold -end 1 -from [get_ports -filter "direction == input" {
 set_multicycle_path -setup -start 2 -to [get_ports -filter "direction == output" {rd_axi_* wr_axi_*}]
 set_multicycle_path -hold -start 1 -to [get_ports -filter "direction == output" {rd_axi_* wr_axi_*}]
 
-# ISP feed and return, east edge, from the mean core_clk arrival of 194.9 ps
-set_input_delay -clock core_clk -max 594.9 [get_ports -filter "direction == input" isp_*]
-set_input_delay -clock core_clk -min 194.9 [get_ports -filter "direction == input" isp_*]
-set_output_delay -clock core_clk -max 205.1 [get_ports -filter "direction == output" isp_*]
-set_output_delay -clock core_clk -min -194.9 [get_ports -filter "direction == output" isp_*]
+# ISP feed and return, east edge, from the mean core_clk arrival of 194.6 ps
+set_input_delay -clock core_clk -max 594.6 [get_ports -filter "direction == input" isp_*]
+set_input_delay -clock core_clk -min 194.6 [get_ports -filter "direction == input" isp_*]
+set_output_delay -clock core_clk -max 205.4 [get_ports -filter "direction == output" isp_*]
+set_output_delay -clock core_clk -min -194.6 [get_ports -filter "direction == output" isp_*]
 
 # descriptors, west edge, from qtr_clk_out at its port
 set_input_delay -clock qtr_clk_out -max 2000 [get_ports -filter "direction == input" desc_*]
@@ -61,15 +61,15 @@ set_multicycle_path -hold -end 3 -from [get_ports -filter "direction == input" d
 set_multicycle_path -setup -start 4 -to [get_ports -filter "direction == output" desc_*]
 set_multicycle_path -hold -start 3 -to [get_ports -filter "direction == output" desc_*]
 
-# register ring, west edge, from the mean ring_clk arrival of 51.6 ps
-set_input_delay -clock ring_clk -max 5051.6 [get_ports {ring_in_*}]
-set_input_delay -clock ring_clk -min 51.6 [get_ports {ring_in_*}]
-set_output_delay -clock ring_clk -max 4948.4 [get_ports {ring_out_*}]
-set_output_delay -clock ring_clk -min -51.6 [get_ports {ring_out_*}]
+# register ring, west edge, from the mean ring_clk arrival of 50.2 ps
+set_input_delay -clock ring_clk -max 5050.2 [get_ports {ring_in_*}]
+set_input_delay -clock ring_clk -min 50.2 [get_ports {ring_in_*}]
+set_output_delay -clock ring_clk -max 4949.8 [get_ports {ring_out_*}]
+set_output_delay -clock ring_clk -min -50.2 [get_ports {ring_out_*}]
 
 # resets, each sampled by a two-flop synchronizer in its own domain
-set_input_delay -clock core_clk 194.9 [get_ports rst_n]
-set_input_delay -clock ring_clk 51.6 [get_ports ring_rst_n]
+set_input_delay -clock core_clk 194.6 [get_ports rst_n]
+set_input_delay -clock ring_clk 50.2 [get_ports ring_rst_n]
 # the resets are asynchronous to their clocks, so their paths to the synchronizers are bounded, not timed to an edge
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # the synchronizers take any arrival, so these paths have no hold requirement
