@@ -5,10 +5,8 @@ Worsted-STS integration notes
 ``core_clk`` at its south-west corner, divides it by 2 and 4 itself and
 forwards the divided clocks to its AXI and descriptor partners. The ports and
 their behaviour are defined in the interface manual, and the internals in the
-specification. The pins, scan chains and spare cells below are release 2.0's
-(run release_07). Release 2.0 is not signed off and has no views yet, so the
-timing, clock, boundary and power figures are still release 1.2's (run
-release_05).
+specification. Every figure below is release 2.0's, from run release_07, unless its
+section names another run.
 
 Release 2.0
 -----------
@@ -34,7 +32,7 @@ Liberty models at their boundary (``make boundary`` repeats that check alone).
 ``make views-commit`` copies the abstract, the Liberty models and the
 top-level constraints into ``views/``, and the sign-off run compares those
 copies with the views just built. The committed copies were written from the
-release_05 database.
+final database of run release_07.
 
 ============================ ==================================================================
 view                         contents
@@ -68,18 +66,18 @@ constraints file.
 ===================== ========= ========= =========
 figure, ps            SS        TT        FF
 ===================== ========= ========= =========
-mean ``core_clk``     272.5     221.2     194.9
+mean ``core_clk``     272.2     220.9     194.6
 arrival at registers
-mean ``ring_clk``     70.2      57.7      51.6
+mean ``ring_clk``     69.2      56.5      50.2
 arrival at registers
-``half_clk_out``      272.4     209.5     175.4
+``half_clk_out``      289.1     224.0     187.0
 from ``core_clk``
-``qtr_clk_out``       289.2     216.6     176.0
+``qtr_clk_out``       287.5     215.0     174.6
 from ``core_clk``
 ===================== ========= ========= =========
 
 The forwarded clock figures are the rising edge at the port with the early
-derate (views of release_05, ``make boundary``). The models leave out the
+derate (views of release_07, ``make boundary``). The models leave out the
 clock port's driving cell, so the mean arrivals are 4 to 21 ps below those of
 the block's own sign-off.
 
@@ -124,18 +122,19 @@ clock-tree arcs give the block's insertion delay for balancing the partners.
 ======================== ============= ============= ==========
 tree                     SS, ps        FF, ps        limit, ps
 ======================== ============= ============= ==========
-``core_clk``             326.6         234.9         350
-``half_clk``             312.7         225.7         420
-``qtr_clk``              344.2         238.3         420
-``ring_clk``             103.9         68.9
-``half_clk_out``, port   313.2         200.2
-``qtr_clk_out``, port    330.6         199.9
+``core_clk``             326.3         232.0         350
+``half_clk``             315.5         226.6         420
+``qtr_clk``              345.0         235.0         420
+``ring_clk``             98.9          64.6
+``half_clk_out``, port   337.9         216.2
+``qtr_clk_out``, port    335.0         201.6
 ======================== ============= ============= ==========
 
 These are the latest arrivals with 5% OCV and the clock port driven by
 BUFx4_ASAP7_75t_R, from the flow's own clock report on the routed trees of
-run release_05 (its own extraction) in functional mode; the same report on
-sign-off's parasitics (``make clock-report``) gave the same figures.
+run release_07 (its own extraction of the clock ECO stage's database) in
+functional mode; the same report on sign-off's parasitics of the final
+database (``make clock-report``) gave the same figures at SS.
 
 The NoC adapter must clock its AXI side from ``half_clk_out`` and the sensor
 receivers must clock their descriptor ports from ``qtr_clk_out``, each from
@@ -165,8 +164,8 @@ The check fails when a forwarded port is not reached by ``core_clk`` through
 the model, on a generated-clock fault, on a negative slack and on an
 interface without a timed path.
 
-The table gives the worst slack in ps of the views of release_05 next to the
-block's own port timing in the sign-off run of release_05 (``make signoff``,
+The table gives the worst slack in ps of the views of release_07 next to the
+block's own port timing in the sign-off run of release_07 (``signoff run --record``,
 flat layout, extracted parasitics, 5% OCV): for each interface, the worst
 slack of the paths from its input ports or to its output ports in the
 command's timing tables (``timing/func/SS``, ``TT`` and ``FF``, file
@@ -176,46 +175,46 @@ command's timing tables (``timing/func/SS``, ``TT`` and ``FF``, file
 =========== =========== =============== =============== =============== ===============
 corner      interface   boundary setup  boundary hold   own setup       own hold
 =========== =========== =============== =============== =============== ===============
-SS          AXI in      284.6           101.9           199.2           89.8
-SS          AXI out     615.7           115.9           610.0           97.0
-SS          desc in     1364.1          106.9           1230.9          90.3
-SS          desc out    1545.9          159.5           1543.7          141.7
-SS          ISP in      155.5           115.4           95.7            75.3
-SS          ISP out     168.6           186.6           187.5           187.5
-SS          ring in     3927.4          67.6            3874.2          54.7
-SS          ring out    4332.9          141.0           4338.3          137.1
-TT          AXI in      541.5           54.2            472.3           43.7
-TT          AXI out     731.2           82.3            726.6           68.7
-TT          desc in     1559.3          59.7            1438.0          46.5
-TT          desc out    1634.1          117.9           1632.6          105.5
-TT          ISP in      281.0           75.3            235.3           43.2
-TT          ISP out     296.2           121.9           311.1           124.1
-TT          ring in     4177.9          41.0            4141.2          31.4
-TT          ring out    4463.0          90.6            4467.2          88.9
-FF          AXI in      688.8           28.1            628.5           18.2
-FF          AXI out     797.8           63.9            793.8           53.2
-FF          desc in     1670.9          31.5            1556.3          20.3
-FF          desc out    1676.6          95.0            1675.4          85.3
-FF          ISP in      350.6           47.0            313.1           19.6
-FF          ISP out     367.6           85.0            380.6           88.0
-FF          ring in     4318.4          26.9            4290.7          18.7
-FF          ring out    4534.8          61.9            4538.5          61.3
+SS          AXI in      380.5           125.4           291.2           104.7
+SS          AXI out     533.7           107.8           524.4           81.1
+SS          desc in     1253.9          188.6           1114.5          168.0
+SS          desc out    1515.8          164.7           1513.8          146.8
+SS          ISP in      189.3           107.2           129.6           65.6
+SS          ISP out     144.0           192.5           162.7           194.3
+SS          ring in     3872.2          75.8            3816.4          64.3
+SS          ring out    4357.2          139.7           4362.2          136.6
+TT          AXI in      596.7           72.0            525.3           55.8
+TT          AXI out     676.0           75.5            669.3           56.3
+TT          desc in     1487.7          111.1           1362.3          95.5
+TT          desc out    1620.5          119.9           1619.2          106.9
+TT          ISP in      282.2           74.5            237.9           41.3
+TT          ISP out     281.6           129.3           296.8           132.8
+TT          ring in     4137.4          48.5            4098.7          39.6
+TT          ring out    4478.8          89.2            4482.6          87.9
+FF          AXI in      705.0           40.6            642.3           26.4
+FF          AXI out     756.4           59.5            751.0           44.5
+FF          desc in     1619.4          63.3            1501.7          50.3
+FF          desc out    1674.3          96.0            1673.6          85.8
+FF          ISP in      333.6           58.6            296.6           30.2
+FF          ISP out     358.4           92.3            371.4           96.3
+FF          ring in     4286.9          35.9            4258.0          28.4
+FF          ring out    4546.0          60.6            4549.1          60.1
 =========== =========== =============== =============== =============== ===============
 
 The boundary figures are better than the block's own on every input (by up
-to 133 ps in setup on the descriptor inputs, 85 ps in setup on the others and
-40 ps in hold), because a model's setup and hold values are scalars that
+to 139 ps in setup on the descriptor inputs, 89 ps in setup on the others and
+42 ps in hold), because a model's setup and hold values are scalars that
 carry no derate, while the flat run derates the data and clock paths inside
 the block. The chip level must therefore keep margin on the inputs, in
-particular for hold at FF, where every interface's own input hold slack is
-18 to 20 ps. Outputs agree within about 20 ps.
+particular for hold at FF, where the interfaces' own input hold slack is 26
+to 50 ps. Outputs agree within about 19 ps.
 
-The check was seen to fail on a model of the typical corner whose
+The check was seen to fail on a copy of release_07's typical model whose
 ``qtr_clk_out`` arc had been removed (``make boundary-case``)::
 
    FAIL typical: Warning 1062: generated clock qtr_clk_out source pin qtr_clk_out missing paths from master clock core_clk.
    FAIL qtr_clk_out is not reached by core_clk through the model (typical)
-   FAIL typical: desc in hold slack -115.5 ps
+   FAIL typical: desc in hold slack -104.0 ps
    boundary timing FAIL
 
 Resets
@@ -329,8 +328,8 @@ Power
 -----
 
 The supply is 0.7 V. The block's supply pins are the straps of its mesh:
-VDD and VSS alternate on M9 (vertical, 1.6 um wide, 27 a rail) and on M8
-(horizontal, 1.6 um wide, 13 for VDD and 14 for VSS). The chip grid must join
+VDD and VSS alternate on M9 (vertical, 1.6 um wide, 26 for VDD and 27 for
+VSS) and on M8 (horizontal, 1.6 um wide, 13 for VDD and 14 for VSS). The chip grid must join
 them from M9, or on M8 between the block's straps. Static drop adds across
 the levels, so the chip grid's own drop above these pins comes on top of the
 block's.
@@ -338,13 +337,13 @@ block's.
 ====== =============== ===============================================
 rail   static drop     worst point
 ====== =============== ===============================================
-VDD    5.8 mV, 0.83%   ``clkbuf_4_11_0_core_clk_regs`` (255.7, 80.2)
-VSS    4.5 mV, 0.64%   ``sram_tap_5_repeat`` (113.0, 108.0)
+VDD    6.7 mV, 0.96%   ``clkbuf_6_25_0_core_clk_regs`` (115.3, 77.0)
+VSS    5.1 mV, 0.72%   ``clkbuf_1_0__f_core_clk`` (206.3, 75.1)
 ====== =============== ===============================================
 
-These are from the sign-off run of release_05, with ideal supplies on the M9
-pin shapes and each SRAM counted at 1.5 mW. The block takes about 0.8% of the
-3% limit on VDD, so the chip grid has about 15.2 mV (2.2%) of it left above
+These are from the sign-off run of release_07, with ideal supplies on the M9
+pin shapes and each SRAM counted at 1.5 mW. The block takes about 1.0% of the
+3% limit on VDD, so the chip grid has about 14.3 mV (2.0%) of it left above
 these pins on that rail unless the limit is shared out again.
 
 Every SRAM is clocked through a gate in its wrapper that passes the clock only

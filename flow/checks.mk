@@ -31,6 +31,19 @@ reset-x: $(BUILD)/synth.v
 	python3 scripts/reset_x.py $< $(wildcard $(BUILD)/final.odb) --out $(CHECKS)/reset_x > $(CHECKS)/reset_x.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/reset_x.txt; exit $$status
 
+# The ECO stage's wire check must name a bus-bit net, whose database name carries escapes that the
+# router's report drops, in the marker of a ground stub planted beside it on the stage's routed database.
+.PHONY: eco-check-bus-case
+eco-check-bus-case: $(BUILD)/eco.odb
+	mkdir -p $(CHECKS)/eco_check_bus
+	ECO_CASE_DB_IN=$< ECO_CASE_NETS=tests/cases/eco_nets_bus_bits.txt ECO_CASE_DIR=$(CHECKS)/eco_check_bus \
+	  $(CHECK_OPENROAD) tests/cases/eco_check_violation.tcl > $(CHECKS)/eco_check_bus/planted.log 2>&1
+	ECO_DB=$(CHECKS)/eco_check_bus/planted.odb ECO_NETS=$(CHECKS)/eco_check_bus/planted.nets \
+	  ECO_MARKERS=$(CHECKS)/eco_check_bus/markers.txt $(CHECK_OPENROAD) flow/eco_metal_check.tcl \
+	  > $(CHECKS)/eco_check_bus/check.log 2>&1
+	sed 's/\\//g' $(CHECKS)/eco_check_bus/planted.nets > $(CHECKS)/eco_check_bus/planted_plain.nets
+	grep -F -f $(CHECKS)/eco_check_bus/planted_plain.nets $(CHECKS)/eco_check_bus/markers.txt
+
 # Trial, outside the flow and CI: flow/synth.tcl with each synchronous reset mapped to a kept gate ahead
 # of the flop mapping (scripts/reset_gates.py), then the four-state reset check on that netlist.
 RESET_TRIAL ?= build/reset_gate_trial

@@ -59,7 +59,7 @@ source_02    function only   not timed        not timed not judged not run   not
 source_03    function only   not timed        not timed not judged not run   not routed not built
 hold_03      tree trial      not read         not read  not read   not run   not routed not read
 source_04    function only   not timed        not timed not judged not run   not routed not built
-release_07   ECO, stopped    +18.0 (routed)   not read  +51.7 (SS) 0         0 (router) not read
+release_07   sign-off        +102.2 core_clk  0         +17.2 (FF) 0         0 (deck)   8,232 (55.3%)
 reset_01     synthesis       not timed        not timed not judged not run   not routed not placed
 ============ =============== ================ ========= ========== ========= ========== ================
 
@@ -109,5 +109,5 @@ Records
 - source_03.rst: the function checks on the bench that answers the survivors of three further mutant draws (source_03).
 - hold_03.rst: release 2.0's hold cells by endpoint, and a trial of the core tree brought up to half_clk at FF (hold_03).
 - source_04.rst: the mended source with its fault tests, the drawn ring clock and the function checks at ``QUEUE_DEPTH`` 6 and 10 (source_04).
-- release_07.rst: release 2.0 at 1.0 GHz from an empty build folder, through detailed routing; the ECO stage's crash and the revision inverters' slew (release_07).
+- release_07.rst: release 2.0 at 1.0 GHz from an empty build folder, signed off; the ECO stage's crash, its route of the repaired nets alone with every other wire held, and the revision inverters' slew (release_07).
 - reset_01.rst: a synthesis trial with each synchronous reset in a kept gate, on which the four-state reset check passes (reset_01).

@@ -1,12 +1,14 @@
-Run release_07: release 2.0 at 1.0 GHz from an empty build folder (not finished)
-=================================================================================
+Run release_07: release 2.0 at 1.0 GHz from an empty build folder
+=================================================================
 
-The flow ran from an empty build folder in one make invocation of the GDS and
+The flow ran from an empty build folder in make invocations of the GDS and
 view targets (``make -j 2 gds views``, 8 threads), starting at 13:36 on the
 RTL and flow of commit 56fbc67: the three RTL mends of run source_04 and the
-2:1 die. Later commits change neither ``rtl/`` nor a stage script, except
-``flow/eco.tcl`` (below). The machine was shared with function runs for part of
-the time, and every stage took about twice as long as in run release_05.
+2:1 die, over two sessions with the same build folder. Later commits change
+neither ``rtl/`` nor a stage script up to detailed routing; the ECO stage's
+scripts changed between its starts (below). The machine was shared with
+function runs for part of the time, and every stage took about twice as long
+as in run release_05.
 
 =============================== ============= =============
 stage                           release_05    release_07
@@ -174,6 +176,177 @@ builds, and started again without that net's wires. The run was stopped at 18:54
 in that route's second pass (504 violations left at 70% of it), before the
 fast pass.
 
-Not run: the rest of the ECO stage, the clock ECO stage, finishing, GDS,
-views, sign-off and the own checks on the final database. The run ends here;
-the next one starts again from this routed database.
+The first session ended there. The second one went on in the same build
+folder, from the same routed database, since no stage up to detailed routing
+had changed.
+
+ECO stage, second session
+-------------------------
+
+Started again at 19:37 (commit c047a13), the slow pass repaired as before, and
+its detailed route ran on 12 threads instead of 8. The first iteration ran no
+faster (30% at 6:38 against 6:02 at 8 threads), and the route was stopped at
+20:02. Each iteration of that route sweeps the whole die, 33 minutes however
+few nets are open, and the stage had two routes, one a pass.
+
+From 20:03 (commit 5a63060) the fast pass started from the slow pass's
+repaired database, with the slow pass's 61 nets open and timed without
+parasitics, and one route followed both passes:
+
+.. code-block:: text
+
+   eco slow: 27 cells added or resized, wires taken off 0 nets, 61 nets to route
+   worst slack min -7.96                                     (fast pass, FF, before its repair)
+   [INFO RSZ-0046] Found 25 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 17 hold buffers.
+   eco fast: 17 cells added or resized, wires taken off 15 nets, 93 nets to route
+   [ERROR DRT-1231] Pin u_fetch.u_tile_queue.entries\[3\]\[22\]$_DFF_P_/SE does not have access point
+
+The whole-die route stopped on DRT-1231 after 37 minutes, at the same
+untouched scan-enable pin as in the first session, and started its first
+iteration again. Beside it, a trial on a copy of the repaired database routed
+the 93 nets with every other net held as special wires, with release 1.3's
+route stage (``flow/eco_metal_route.tcl``, 4 threads):
+
+.. code-block:: text
+
+   eco metal route, signal nets: 52422 nets held as special wires, 93 to route
+   eco metal route, signal nets: 93 nets routed in 703.7 s, 1 violations after detailed routing
+   violation type: Short  srcs: net:_42499_ net:net12785  (M2, at 277.59, 40.18 um)
+   eco metal check: 7 boxes, 9 markers on rerouted nets
+
+The markers were the short against a held M2 wire, four corner-spacing
+markers against held wires and four spacing and end-of-line markers on one new
+net. The stage's repair blocks each marker's box and routes only the new nets
+of the marker again: with those 6 nets the repair round still had 7
+violations after 31 of its iterations, and was stopped. Here, unlike in a
+metal-only change, resized and new cells sit under held wires, so a held net
+must move too. Two faults of the route stage showed on the way: the checker's
+report gives a bus bit's name without the database's escapes, so
+``u_feed.formed[48]`` failed the lookup, and the stage added the first round's
+violation to its count even once a repair round had cleared it.
+
+With the held nets of each marker routed again as well (``ECO_REPAIR_HELD``),
+names matched without escapes and the count taken from the last round, the
+trial ended clean:
+
+.. code-block:: text
+
+   eco metal route: repair 1 of 11 nets: _02921_ _39743_ _39751_ _42499_ net12785 net6501 net6506 ...
+   eco metal check: 7 boxes, 4 markers on rerouted nets
+   eco metal route: repair 2 of 1 nets: _02921_
+   eco metal check: 7 boxes, 0 markers on rerouted nets
+
+The ECO stage became two stages (commit 8677404): ``eco_repaired`` (both
+passes) and ``eco`` (``flow/eco_route.tcl``, which routes the open nets with
+the held-wire route, checks antennas and times the result at FF). The
+whole-die route was stopped, and make ran the two stages and all later ones
+from 21:30 on the routed database:
+
+.. code-block:: text
+
+   eco route: 93 nets to route
+   eco metal route, signal nets: detailed route                 624.8 s
+   eco metal route, repair_1 nets: detailed route                 108.5 s
+   eco metal route, repair_2 nets: detailed route                  25.9 s
+   eco metal route: 93 nets routed in 1334.2 s, 0 violations after detailed routing
+   worst slack max 305.95                                    (FF, routed, extracted)
+   worst slack min 17.16
+   clock eco: 0 registers moved
+   clock report func ss PASS
+   clock report func ff PASS
+   boundary timing PASS
+
+``net8551``, which lost its wires in the slow pass with no changed cell on it,
+is one of the repair round's 11 nets, through a corner-spacing marker beside
+``_02921_``. The views and GDS were written by 22:23.
+
+Sign-off
+--------
+
+The views were committed (db94a3c) and ``signoff run signoff/sts.toml
+--record -j 8`` ran from 22:23 to 23:12; its record is commit c3c06a6:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 571 s
+   PASS  slack        36 of 36 items passed, 577 s
+   PASS  bench        16 of 16 items passed, 1102 s
+   PASS  clocks       28 of 28 items passed, 1772 s
+   PASS  gatesim      24 of 24 items passed, 2183 s
+   PASS  drc          3 of 3 items passed, 2401 s
+   PASS  mutants      2 of 2 items passed, 2456 s
+   PASS  faults       4 of 4 items passed, 204 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sts: 30 passed; not applicable: frozen, antenna, levels, record
+
+=============================== ============= =============
+figure (sign-off unless named)  release_05    release_07
+=============================== ============= =============
+setup, func, SS / TT / FF (ps)  +95.7 /       +102.2 /
+                                +235.3 /      +237.9 /
+                                +313.1        +296.6
+hold, func, SS / TT / FF (ps)   +45.5 /       +52.2 /
+                                +31.2 /       +31.8 /
+                                +15.3         +17.2
+setup, shift, SS                +611.2 ps     +763.9 ps
+worst signal slew, SS           272.6 ps      280.5 ps
+clock slew at register pins, TT 58.7 ps       58.3 ps
+power at the workload           45.4 mW       45.7 mW
+static IR drop, VDD / VSS       0.83% /       0.96% /
+                                0.64%         0.72%
+placed cells                    50,572        51,334
+cell area                       8,120.1 um2   8,232.2 um2
+hold-repair cells (own)         1,103         1,683
+=============================== ============= =============
+
+The worst setup path at SS runs in the feed unit, from a token head register to
+a hold-data register, through three placement buffers:
+
+.. code-block:: text
+
+   core_clk     u_feed.token_head[0][7]$_DFF_P_   u_feed.hold_data[1][93]$_DFF_P_/D   +102.2
+   core_clk     u_feed.token_head[0][7]$_DFF_P_   u_feed.hold_data[0][93]$_DFF_P_/D   +103.2
+   half_clk     u_stitch.u_count_queue.entries[0][0]$_DFFE_PP_   u_stitch.u_done_queue.write_ptr[1]$_SDFFE_PP0P_/D   +176.2
+   qtr_clk      u_feed.u_tile_queue.read_ptr[1]$_SDFFE_PP0P_     u_feed.u_tile_queue.entries[1][0]$_DFFE_PP_/D       +234.1
+
+The worst hold paths at FF are scan-chain hops and the AXI read data into the
+line-bank queue, all within 1.5 ps of +17.2 ps, where the ECO stage's fast pass
+repaired to its 17 ps margin:
+
+.. code-block:: text
+
+   core_clk     u_stitch.stepped_before[26]$_DFF_P_   u_stitch.stepped_address[29]$_DFF_P_/SI   +17.2
+   core_clk     beat_data[150]$_DFF_P_                u_linebank.queue_data[3][406]$_DFF_P_/D   +17.4
+   half_clk     beat_data[145]$_DFF_P_                beat_data[150]$_DFF_P_/SI                 +17.2
+
+(``python3 scripts/worst_paths.py build/signoff/sts`` gives the whole
+tables.) Power by group (``make power-groups``):
+
+.. code-block:: text
+
+   SRAM, Liberty        10       8.711  0.145  1.289  10.145  22.2
+   SRAM, stated         10                            15.000  32.8
+   Clock network        1,635    4.927  3.089  0.051   8.067  17.7
+   Registers            11,308   7.173  0.539  0.003   7.715  16.9
+   Combinational        36,708   1.186  3.382  0.013   4.581  10.0
+   Hold cells           1,683    0.071  0.125  0.000   0.196   0.4
+   Total                174,094 22.067  7.280  1.356  45.703 100.0
+
+The own checks on the final database: scan shift passes through all eight
+chains; the clock report passes all six sessions (SS figures: ``core_clk``
+skew 40.2 ps and insertion 326.3 ps, ``qtr_clk`` skew 42.4 ps and insertion
+345.0 ps, worst crossing 38.7 ps, port registers 13.9 ps from their mean);
+SLVT is 3.5% of cells; the spare set is complete and unused; the floorplan and
+scan rules are met. Two fail:
+
+.. code-block:: text
+
+   reset x synth.v power-up FAIL
+   reset x final.v power-up FAIL
+   FAIL hold-repair cells 1683 over 1500
+
+The four-state reset check fails on the final netlist as on the synthesized
+one, for the cause above; run reset_01 tries a synthesis that mends it. The
+hold-repair cells are 1,607 HB4xp67, 73 BUFx2, 2 BUFx3 and 1 HB3xp67 cells,
+17 of them from the ECO stage's fast pass.
