@@ -259,7 +259,8 @@ from 21:30 on the routed database:
 
 ``net8551``, which lost its wires in the slow pass with no changed cell on it,
 is one of the repair round's 11 nets, through a corner-spacing marker beside
-``_02921_``. The views and GDS were written by 22:23.
+``_02921_``. The GDS was written at 22:14, and the views and their boundary
+timing by 22:21.
 
 Sign-off
 --------
@@ -279,6 +280,14 @@ The views were committed (db94a3c) and ``signoff run signoff/sts.toml
    PASS  faults       4 of 4 items passed, 204 s
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sts: 30 passed; not applicable: frozen, antenna, levels, record
+
+At the record commit, ``signoff run signoff/sts.toml --release -j 8 --out
+build/signoff_release`` ran from 23:13 to 00:05, beside CI and the own checks:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sts: 31 passed; not applicable: frozen, antenna, levels
 
 =============================== ============= =============
 figure (sign-off unless named)  release_05    release_07
@@ -338,7 +347,8 @@ chains; the clock report passes all six sessions (SS figures: ``core_clk``
 skew 40.2 ps and insertion 326.3 ps, ``qtr_clk`` skew 42.4 ps and insertion
 345.0 ps, worst crossing 38.7 ps, port registers 13.9 ps from their mean);
 SLVT is 3.5% of cells; the spare set is complete and unused; the floorplan and
-scan rules are met. Two fail:
+scan rules are met; 288 random starts from 24 seeds pass on the record run's
+bench. Two fail:
 
 .. code-block:: text
 
