@@ -134,7 +134,7 @@ These are the latest arrivals with 5% OCV and the clock port driven by
 BUFx4_ASAP7_75t_R, from the flow's own clock report on the routed trees of
 run release_07 (its own extraction of the clock ECO stage's database) in
 functional mode; the same report on sign-off's parasitics of the final
-database (``make clock-report``) gave the same figures at SS.
+database (``make clock-report``) gave the same figures at SS and FF.
 
 The NoC adapter must clock its AXI side from ``half_clk_out`` and the sensor
 receivers must clock their descriptor ports from ``qtr_clk_out``, each from
